@@ -1,0 +1,138 @@
+Design review
+=============
+
+The plan was reviewed before design work by reading it against the
+requirements and working concrete cases through it. Each row gives the
+failing case that was shown, its severity, the fix now in the specification
+and the bench run or flow run that covers it. Rows R11 to R15 come from a
+second review of the plan, after the first RTL was written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A lane stall loses the other state's table read. The macro's input
+       register is the only address register, so holding the entry register
+       leaves the next address on the pins and the word of the state in
+       flight is never captured.
+     - high
+     - A shadow register keeps each issued address, and a stall mux drives
+       it back so that the macro re-reads the word in flight. Stalls come
+       from registered conditions only.
+     - bench run ``test=stress``; placed timing of the D stage
+   * - R2
+     - Lane, table half and counts bank derived from the 8-bit substream
+       number break when the number wraps or restarts in a new block.
+     - high
+     - Lanes are assigned round robin in header order, halves and banks by
+       toggles. The number is only TDEST.
+     - bench run ``test=many`` (300 substreams, blocks back to back)
+   * - R3
+     - Port handshake registers that take the reset port directly leave
+       reset before the pipelined logic behind them, so a transfer in the
+       first cycle after reset is lost.
+     - high
+     - Port handshake registers are held in reset while the port or the
+       last pipeline stage is asserted.
+     - bench run ``test=resets``
+   * - R4
+     - Toggle pairs reset on one side only repeat or run a command after a
+       reset of one domain.
+     - high
+     - Either reset clears both ends of every toggle pair. A command in
+       flight at a reset is dropped.
+     - bench run ``test=resets``; four-state reset simulation
+   * - R5
+     - The counts macro has one port. Sharing it evenly stretches a counts
+       header to about 256 cycles, longer than a FIFO covers, and all lanes
+       starve.
+     - high
+     - The parser has strict priority. A build takes at most 512 cycles,
+       within the 683-cycle cadence of six lanes.
+     - bench runs ``test=workload`` and ``test=headers``
+   * - R6
+     - The south macro row with 14 um channels does not fit beside the
+       south-west corner on a 205 um die.
+     - high
+     - Channels of about 12 um (45.4 um a lane). The south row starts about
+       50 um from the west edge.
+     - floorplan stage and the floorplan check
+   * - R7
+     - A malformed stream hangs the block (early header, count above 512,
+       wrong sum, wrong lane count, TLAST against the lengths).
+     - medium
+     - The parser checks every header and TLAST, sets a sticky error with a
+       code and discards to TLAST.
+     - bench run ``test=errors``
+   * - R8
+     - The tail of a substream waits for the next one when the packer sends
+       only full beats or a lane stalls on an empty FIFO. A substream
+       without payload never starts.
+     - medium
+     - A staging buffer is ready when full or holding the last byte. A lane
+       stalls on its window only while payload remains. Empty payloads and
+       zero lengths are legal.
+     - bench run ``test=lengths``
+   * - R9
+     - The sustained figure falls short: serial first builds, and one
+       staging buffer loses a cycle per beat.
+     - medium
+     - Two staging buffers per lane. The workload is four 4 KiB substreams
+       per lane, measured over the whole run.
+     - bench run ``test=workload`` (FIGURE sustained_pct)
+   * - R10
+     - With ``s_axil_aclken`` on the clock gate's enable, the port is
+       captured by a gate whose clock is early, beyond the port skew
+       allowance.
+     - medium
+     - An ordinary leaf register captures ``s_axil_aclken``, and the gate's
+       enable is its inverse. An RTL assertion checks the alternation.
+     - sign-off timing (clocks, gating); the RTL assertion in every run
+   * - R11
+     - Two blocks in flight send different substreams under one TDEST:
+       block A's substream 0 still decodes on lane 0 while block B's
+       substream 0 starts on lane 1, and their beats mix.
+     - high
+     - Numbers restart in every block and wrap. The parser holds a header
+       while an unfinished packet has the same number, until that packet's
+       TLAST beat is in the output slice.
+     - bench run ``test=many`` (blocks A and B)
+   * - R12
+     - Discarding input after a format error leaves started lanes waiting
+       for payload, and a later block's chunk is decoded as the rest of the
+       old substream.
+     - high
+     - Accepted substreams that still expect payload are completed with
+       zero beats while the parser discards to TLAST. The next block is
+       taken only after that.
+     - bench run ``test=errors`` (code 3 after a partial payload)
+   * - R13
+     - A header that declares more payload than its symbols use leaves
+       payload in the FIFO, which fills and blocks the parser, or is decoded
+       as the next substream.
+     - medium
+     - The lane drops the rest of its substream's payload words before it
+       starts the next substream, and reports code 10.
+     - bench run ``test=errors`` (code 10)
+   * - R14
+     - A main reset alone holds the ``s_axil_aclken`` capture register at 0,
+       so the gate stays enabled and ``axil_clk`` runs at 850 MHz during the
+       reset.
+     - high
+     - The capture register has no reset. AXI4-Lite reads and writes are
+       tested throughout a main reset.
+     - bench run ``test=resets``
+   * - R15
+     - Ready inputs that only feed a register cannot control a valid/ready
+       output register in time, so a beat is sent twice or lost.
+     - high
+     - ``m_axis_tready``, ``s_axil_bready`` and ``s_axil_rready`` select the
+       load of their output register in the same cycle. These paths stay in
+       the port budgets.
+     - bench run ``test=stress``; sign-off timing of the ready ports

@@ -1,0 +1,435 @@
+Amesburyite-ANSD specification
+==============================
+
+Amesburyite-ANSD is a tANS entropy decoder for the storage decompression
+unit of a console SoC. Compressed blocks arrive from the storage DMA on a
+128-bit AXI4-Stream. The block splits each block into substreams, and each
+of its ``LANES`` decoder lanes turns one substream at a time back into
+bytes, one byte per cycle. Decoded bytes leave for the LZ back end on a
+second 128-bit AXI4-Stream, one packet per substream, with the substream
+number on TDEST. A 32-bit AXI4-Lite port holds configuration, status and
+counters. The SoC has two such decoders, one per decompression queue.
+
+The block is a flat hard macro in ASAP7. The main clock ``clk`` runs at
+850 MHz (1176 ps) and the AXI4-Lite clock ``axil_clk`` is ``clk`` divided
+by two. ``LANES`` is a parameter of ``ansd_top`` between 4 and 6 and is 6
+in this implementation. The ports and registers are listed in the interface
+description, which is the reference for verification.
+
+Units
+-----
+
+=====================  ======================================================
+Module                 Function
+=====================  ======================================================
+``ansd_top``           ports, reset pipelines, AXI4-Lite clock gate, wiring
+``ansd_in_parser``     input register slice, block and substream headers,
+                       counts into the counts macro, payload into the FIFOs,
+                       format checks
+``ansd_table_builder`` reads one substream's counts and writes its 512 decode
+                       entries into the idle table of its lane
+``ansd_refill_fifo``   8 entries of 128 bits per lane, read 32 bits at a time
+``ansd_lane``          two interleaved tANS states, the bit window, one byte
+                       per cycle
+``ansd_out_packer``    two 16-byte staging buffers per lane, round-robin over
+                       ready beats, output register slice
+``ansd_axil_regs``     AXI4-Lite slave, configuration, status, counters, irq
+``ansd_table_ram``     wrapper of ``fakeram_256x64`` with its port mux
+``ansd_counts_ram``    wrapper of ``fakeram7_256x32``
+``ansd_clock_gate``    wrapper of the ASAP7 integrated clock gate
+``ansd_reset_sync``    reset distribution pipeline
+=====================  ======================================================
+
+Normal operation
+----------------
+
+The DMA sends a block: a block header beat, then the substream headers,
+each followed by its normalized symbol counts, and payload chunks. The
+parser assigns each substream to a lane in round-robin order, writes its
+counts into one bank of the counts macro and asks the table builder for a
+table. The builder writes the 512 decode entries into the lane's idle table
+half. Payload chunks go into the lane's refill FIFO. When a lane finishes a
+substream it switches to the other half of its table, where the next
+substream's table is normally already waiting, so the build time is hidden
+behind the decode of the previous substream.
+
+Each lane emits one byte per cycle into one of its two 16-byte staging
+buffers. The packer sends a full buffer, or the buffer that holds the
+substream's last byte, as one output beat.
+
+Stream format
+-------------
+
+Every beat is 128 bits. Fields are little-endian: bit 0 of a field is the
+lowest numbered bit of its range. Beats that are not payload or counts
+carry a type in bits [3:0]. Reserved bits are sent as zero and ignored.
+
+Block header (type 1)
+
+=========  ===============================================================
+Bits       Field
+=========  ===============================================================
+[3:0]      type, 1
+[15:8]     lane count that the stream was encoded for, equal to ``LANES``
+[31:16]    number of substreams in the block, 1 to 65535
+=========  ===============================================================
+
+Substream header (type 2), followed by exactly 32 count beats
+
+=========  ===============================================================
+Bits       Field
+=========  ===============================================================
+[3:0]      type, 2
+[15:8]     substream number, equal to the substream's index in the block
+           modulo 256 (the first substream of a block is number 0)
+[31:16]    decoded length in bytes, 0 to 65535
+[55:32]    payload length in bits
+[72:64]    initial state of state A, 0 to 511
+[88:80]    initial state of state B, 0 to 511
+=========  ===============================================================
+
+Count beat j (0 to 31) holds count(8j + i) in bits [16i+15:16i] for i = 0
+to 7. A count is the normalized frequency of a byte value and lies between
+0 and 512. The 256 counts of a substream sum to exactly 512.
+
+Chunk header (type 3), followed by 1 to 8 payload beats
+
+=========  ===============================================================
+Bits       Field
+=========  ===============================================================
+[3:0]      type, 3
+[15:8]     substream number
+[18:16]    number of payload beats that follow, minus one
+=========  ===============================================================
+
+A substream with a payload of P bits has ceil(P/128) payload beats, spread
+over one or more chunks. Payload bit p is bit (p mod 128) of the substream's
+payload beat floor(p/128), counting beats over all its chunks in order.
+Bits past P in the last beat are zero and unused.
+
+A block ends with TLAST on its last beat, which is the last count beat or
+payload beat that the block's substreams need. TLAST is low on every other
+beat.
+
+Lane assignment and ordering rules
+----------------------------------
+
+Substreams are assigned to lanes in header order: the first substream of a
+block goes to lane 0, the next to lane 1, and so on, wrapping after lane
+``LANES``-1. Each lane uses its two table halves alternately, one
+substream each. The substream number is only a label for TDEST. It is never
+used to select a lane, table half or counts bank.
+
+The encoder keeps three ordering rules, on which the decoder relies to avoid
+a deadlock. The parser checks each of them.
+
+1. A substream's header comes before its chunks.
+2. Chunks of substreams on one lane come in substream order, so every chunk
+   carries payload for the oldest substream of its lane that still expects
+   payload.
+3. A substream header comes after the last chunk of the substream of the
+   same block that was assigned to the same lane two substreams earlier
+   (2·``LANES`` headers earlier), whose table half it will reuse.
+
+A substream that decodes with no payload is legal (a count of 512 on one
+symbol decodes with no bits). The encoder orders chunks so that no lane's
+FIFO runs dry while other payload is waiting, but the decoder's correctness
+never depends on that.
+
+Decoding
+--------
+
+The table has 512 states (table log 9) over 256 byte symbols. A state is an
+index x from 0 to 511. Its table entry holds a symbol s, a bit count nb
+from 0 to 9 and a base from 0 to 511. One decode step with state x emits s,
+reads the next nb bits of the payload as an unsigned value v (the first bit
+read is bit 0 of v) and sets x to base + v.
+
+A substream of decoded length N uses two states. State A starts at the
+header's initial state A and decodes bytes 0, 2, 4 and so on. State B starts
+at initial state B and decodes bytes 1, 3, 5 and so on. The steps alternate
+A, B, A, B, and read the payload in one sequence from bit 0. A substream of
+odd length ends with a step of state A. A substream uses exactly its P
+payload bits. When a step would read beyond bit P-1, the missing bits read
+as zero, and the substream ends with a payload length error.
+
+Table construction. Let C(s) be the sum of count(t) for t < s. The 512
+slots in symbol order give slot k to the symbol s with C(s) <= k <
+C(s)+count(s), at rank r = k - C(s). Slot k is placed at state
+
+    u(k) = 2·((floor(k/2)·101) mod 256) + (k mod 2)
+
+which is a permutation of 0 to 511 because 101 is odd. Slots 2j and 2j+1
+land in the two states of one table word, so the builder writes a whole word
+per cycle. The entry at state u(k) holds s, nb = 9 - floor(log2(x)) and
+base = (x << nb) - 512, where x = count(s) + r. For example, a count of 3
+gives nb = 8, 7, 7 and base = 256, 0, 128 for ranks 0, 1, 2. A count of 512
+gives nb = 0 and base = r, so the state never changes and no bits are read.
+
+Table word w of a lane's table macro holds the entry of state 2w in bits
+[20:0] and that of state 2w+1 in bits [52:32]. An entry is
+{base[8:0], nb[3:0], s[7:0]} from bit 20 down to bit 0. The rest of the word
+is zero.
+
+Format errors
+-------------
+
+The parser checks every beat against the format. The first violation sets
+the sticky ``format_error`` flag, records its code in ``ERROR_CODE`` and
+raises ``irq`` if enabled. The parser then discards input up to and
+including the next beat with TLAST.
+
+====  =================================================================
+Code  Violation
+====  =================================================================
+1     the first beat of a block is not a block header with lane count
+      ``LANES`` and a non-zero substream count
+2     a count above 512
+3     the counts of a substream do not sum to 512
+4     a substream header before the last chunk of the substream
+      2·``LANES`` headers earlier (rule 3)
+5     a chunk whose number is not that of the oldest substream still
+      expecting payload on any lane, or that carries more beats than that
+      substream still expects (rules 1 and 2)
+6     TLAST before the block's last beat
+7     no TLAST on the block's last beat
+8     a substream number that is not the substream's index in the block
+      modulo 256
+9     a beat of another type where a substream header or chunk header is
+      expected, or a substream header after the block's last substream
+10    a lane ended a substream having used a different number of payload
+      bits than its header gave (found by the lane; the parser goes on)
+====  =================================================================
+
+A substream counts as accepted once its last count beat has passed codes 2,
+3 and 6. Only accepted substreams take a lane, a table half and a counts
+bank. When the parser stops on an error, accepted substreams that still
+expect payload are completed with zero beats, which the parser writes into
+their FIFOs while it discards the input. Every accepted substream therefore
+decodes its full decoded length and ends its packet with TLAST, and no
+lane, table or bank is left waiting. Bytes decoded from the zero beats
+carry no information. The parser accepts the next block header only when
+the discard has reached TLAST and all zero beats are written. A malformed
+stream can never hang the block, and a good block that follows decodes
+correctly.
+
+The lane's own check (code 10) also covers a header that declares more
+payload than its symbols use: the lane reads and drops the rest of its
+substream's payload beats before it starts the next substream, so leftover
+bits never reach the next substream.
+
+Substream numbers and TDEST
+---------------------------
+
+Substream numbers start at 0 in every block and wrap after 255, so two
+substreams can carry the same number: the same index in two blocks, or
+indices 256 apart in one block. Two packets with the same TDEST must never
+interleave on the output. The parser therefore holds a substream header,
+without accepting it, while an earlier substream with the same number has
+not yet had its TLAST beat taken by the output register slice. The earlier
+substream has all its payload by then (it belongs to an earlier block, or
+rule 3 applies to it), so the hold always ends.
+
+A substream with decoded length 0 gives one beat with TKEEP all zero and
+TLAST set on its TDEST.
+
+Lane
+----
+
+Each lane decodes one substream at a time from its active table half. Its
+loop has two stages, and the two states take turns in them.
+
+=====  ===================================================================
+Stage  Work
+=====  ===================================================================
+R      the table macro reads word x[8:1] of the active half; x[0] selects
+       the entry, which is registered
+D      v = the next nb bits of the bit window; the next state is base + v;
+       the bit pointer advances by nb; the next state goes through the
+       stall mux and the port mux to the macro's address pins
+=====  ===================================================================
+
+A state returns to its table exactly two cycles after its last read, and
+the bit pointer advances every cycle. Neither stage can be split, so the
+whole D stage fits one clock period. The macro's own input register is the
+only address register in the loop, so the lane keeps a shadow copy of each
+address it issues. A stall freezes the entry register, the window and the
+pointer, and the stall mux drives the shadow address back to the macro,
+which re-reads the word of the state in flight. The macro's enable stays
+high during a stall because its output is undefined while the enable is
+low.
+
+A stall comes from registered conditions only:
+
+- the window holds fewer than 9 bits while words of the substream's payload
+  are still to be read from the FIFO,
+- both staging buffers of the lane are full, or
+- the next substream's table is not ready.
+
+The bit window is refilled 32 bits at a time from the FIFO. At the end of a
+substream the last symbols decode from the bits already in the window.
+After its last byte the lane drops any of the substream's payload words not
+yet read, releases the table half to the builder and switches to the other
+half.
+
+Output packer
+-------------
+
+Each lane writes its bytes into one of its two 16-byte staging buffers,
+filling byte 0 first. A buffer is ready when it is full or holds its
+substream's last byte. The packer takes ready buffers in round-robin order
+over the lanes into an output register slice, so that every output comes
+from a register. A beat carries its bytes from byte 0 up, TKEEP marks them,
+TDEST is the substream number, and TLAST is set on a substream's last beat.
+Beats of one substream leave in order. Beats of different substreams may
+interleave in any order.
+
+Throughput
+----------
+
+Peak throughput is one byte per lane per cycle (6 bytes a cycle). The
+sustained workload is one block of four 4 KiB substreams per lane of
+text-like data at 5 to 7 bits a symbol, with the back end always ready. It
+must reach five-sixths of peak (83.34%) measured from the first input beat
+to the last output beat:
+
+    sustained_pct = 100 · bytes / (LANES · cycles)
+
+Builds are hidden behind decodes except at the start, where the first
+``LANES`` builds run one after another. A build takes 256 word writes plus
+any cycles stalled behind the parser's counts writes, which have priority on
+the one port of the counts macro. A counts header holds the parser for 128
+cycles (one counts word a cycle), so each FIFO must cover 128 cycles of
+consumption: 8 entries of 128 bits last 146 cycles at 7 bits a symbol.
+
+Clocks
+------
+
+There is one clock tree, rooted at ``clk``. The AXI4-Lite registers are
+clocked by an integrated clock gate behind ``ansd_clock_gate``. The SoC's
+clock controller drives ``s_axil_aclken`` high in each main cycle that ends
+on a rising edge of its own 425 MHz AXI4-Lite clock, so the block receives
+the phase of the divided clock at its boundary. An ordinary register
+captures ``s_axil_aclken``, and the gate's enable is its inverse. Because
+``s_axil_aclken`` alternates every cycle, that inverse equals
+``s_axil_aclken`` in the cycle that it gates. The RTL asserts the
+alternation.
+
+The SDC defines ``axil_clk`` at the gate's output as a generated clock of
+``clk`` with edges 1, 2 and 5. Every path between the two domains is then a
+timed single-cycle path of 1176 ps, and no crossing needs a synchroniser. A
+level may cross between the domains but a pulse may not, since an AXI4-Lite
+register holds its value for two main cycles. The main domain therefore
+takes commands from the AXI4-Lite domain as toggles with a level mask, and
+main-domain events reach the AXI4-Lite domain as sticky flags.
+
+The capture register of ``s_axil_aclken`` has no reset. With a reset, a main
+reset alone would hold it at 0, leave the gate enabled in every cycle and
+run ``axil_clk`` at 850 MHz, so AXI4-Lite handshakes and 2352 ps paths
+would fail during the reset. It follows the port from the first cycle, at
+every reset.
+
+Clock gating is used throughout. Every register bank with an enable sits
+behind an ``ansd_clock_gate`` instance whose test enable is ``scan_en``. In
+shift mode ``scan_en`` is 1, every gate is open and the whole design runs on
+``clk`` at 10 ns.
+
+Resets
+------
+
+Both resets are active low and synchronous, because ASAP7 has no scan
+flip-flop with an asynchronous reset.
+
+=================  =========  =============  ===================================
+Reset              Domain     Minimum length What it clears
+=================  =========  =============  ===================================
+``aresetn``        main       8 ``clk``      the datapath, every table valid
+                              cycles         flag and FIFO, the main-domain
+                                             status (flags, ``ERROR_CODE``,
+                                             counters), both ends of every
+                                             toggle pair
+``s_axil_aresetn`` AXI4-Lite  4 ``axil_clk`` ``IRQ_ENABLE``, the flags and
+                              cycles (8      ``ERROR_CODE``, any AXI4-Lite
+                              ``clk``)       transaction, both ends of every
+                                             toggle pair
+=================  =========  =============  ===================================
+
+Each reset is distributed through a two-stage register pipeline in its own
+domain. Logic in the other domain uses that pipeline's output, never the
+port, so a reset port is only timed in its own domain. The minimum lengths
+cover the two pipeline stages, the edge at which the logic takes the reset,
+and one edge of the other domain for the far end of each toggle pair, with
+a margin of two cycles of the reset's domain. ``s_axil_aresetn`` is sampled
+only on ``axil_clk`` edges and must be held through at least four of them.
+
+The port handshake registers (``s_axis_tready``, ``m_axis_tvalid`` and the
+AXI4-Lite ready and valid registers) are held in reset while either the
+reset port or the last pipeline stage is asserted. A port therefore refuses
+transfers from the first edge at which its reset port is low, and opens
+again in the same cycle as the logic behind it.
+
+A main reset alone ends every transfer on both streams. A packet in progress
+on the output is cut without TLAST, and the DMA must start again with a
+block header. The configuration is kept, and AXI4-Lite reads and writes
+continue to work throughout a main reset. An AXI4-Lite command written
+while the main domain is in reset is dropped.
+
+An AXI4-Lite reset alone returns the registers to their defaults and
+abandons any AXI4-Lite transaction, while the decode continues undisturbed.
+A command in flight between the domains at either reset is dropped.
+
+Memories
+--------
+
+======================  =====  ===================================================
+Macro                   Count  Use
+======================  =====  ===================================================
+``fakeram_256x64``      12     two per lane, one per table half. The lane reads
+(16.72 x 42.0 um)              its active half, and the builder writes the idle
+                               half through a port mux in ``ansd_table_ram``.
+``fakeram7_256x32``     1      counts, two banks of 128 words. Word i of a bank
+(8.36 x 42.0 um)               holds count(2i) in [9:0], count(2i+1) in [19:10]
+                               and C(2i) in [29:20]. The parser writes one bank
+                               while the builder reads the other, on the one
+                               port, with the parser first.
+======================  =====  ===================================================
+
+The banks are used alternately by accepted substreams. The parser holds a
+substream header while the build that reads the bank it would write is not
+finished. The macros have a typical timing view only, so timing derates
+them by 10%.
+
+Floorplan
+---------
+
+The outline is a 1.5:1 rectangle sized from the synthesized area at 53%
+starting utilization. The macros stand in two rows along the north and
+south edges, with the logic in a middle band, and data flows from west to
+east. Each lane's two table macros face each other across a channel of
+about 12 um, the left one mirrored so that both pin edges face the channel
+where the lane logic sits.
+
+The north row holds lanes 0 to 2 from the west edge and stops about 60 um
+short of the east edge, which keeps the north-east corner free for the
+packer's output registers and for the output pins that the I/O ECO moves to
+the north edge. The south row holds the counts macro and then lanes 3 to 5,
+ending at the east edge, and starts about 50 um from the west edge, which
+keeps the south-west corner for the AXI4-Lite block and the south-edge pins.
+
+The keep-out for the die's process and thermal monitor is 20 x 20 um,
+centred on the horizontal centre line a third of the way in from the east
+edge. It is a hard placement blockage and a routing blockage on M1 to M4,
+and the power grid has no rail, strap or via below M5 inside it.
+
+Input stream pins are on the west edge between the rows, output stream pins
+on the upper half of the east edge, and AXI4-Lite, clock, resets, scan and
+``irq`` on the south edge. Signals route on M2 to M7.
+
+Test
+----
+
+Full scan uses 16 chains, stitched by placement, with ``scan_en`` shared by
+the clock gates' test enables. The scan ports are declared in the RTL with
+their outputs tied low, and the scan flip-flops and chains are inserted in
+the flow. No chain mixes the two clock branches, and no chain ends on the
+first stage of a reset pipeline.

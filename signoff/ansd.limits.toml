@@ -1,0 +1,77 @@
+# Amesburyite-ANSD: the specification's limits for the block ansd_top.
+# Times in ns. Modes are "func" and "shift"; clocks are "clk" and "axil_clk".
+
+kind = "block"
+kit = "asap7"
+
+# Twice the planned 50,000 placed cells, as a ceiling.
+cells = 100000
+
+# Main clock, 850 MHz, at SS 0.63 V 100 C; hold also at FF.
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 1.176
+uncertainty_ns = [0.008, 0.035]
+
+# AXI4-Lite clock, the main clock divided by two.
+[[timing.clock]]
+name = "axil_clk"
+modes = ["func"]
+period_ns = 2.352
+uncertainty_ns = [0.008, 0.035]
+
+# Scan shift, 100 MHz on the main clock port.
+[[timing.clock]]
+name = "clk"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.035]
+
+# AXI4-Lite clock enable: a main-clock signal from the clock controller.
+[[timing.port]]
+name = "s_axil_aclken"
+modes = ["func"]
+input_ns = [0.0, 0.470]
+
+# Input stream from the storage DMA.
+[[timing.port]]
+name = "s_axis_*"
+modes = ["func"]
+input_ns = [0.0, 0.470]
+output_ns = [0.0, 0.470]
+
+# Output stream to the LZ back end.
+[[timing.port]]
+name = "m_axis_*"
+modes = ["func"]
+input_ns = [0.0, 0.470]
+output_ns = [0.0, 0.470]
+
+# AXI4-Lite, against axil_clk.
+[[timing.port]]
+name = "s_axil_*"
+modes = ["func"]
+input_ns = [0.0, 1.060]
+output_ns = [0.0, 1.060]
+
+# Every port: the neighbour's driver and load.
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[limits]
+ir_drop_pct = 3
+
+[routing]
+top_layer = "M7"
+
+# Estimated macro power for the drop analysis.
+[power]
+macro_mw = { fakeram_256x64 = 2.5, fakeram7_256x32 = 1.0 }
+
+# Sustained workload: five-sixths of peak, printed by the bench as FIGURE sustained_pct.
+[[goal]]
+figure = "bench_sustained_pct"
+min = 83.34

@@ -1,0 +1,17 @@
+// Integrated clock gate wrapper
+
+module ansd_clock_gate (
+  input  logic clock,
+  input  logic enable,
+  input  logic test_enable,
+  output logic gated_clock
+);
+
+  ICGx1_ASAP7_75t_R gate (
+    .GCLK(gated_clock),
+    .ENA (enable),
+    .SE  (test_enable),
+    .CLK (clock)
+  );
+
+endmodule

@@ -55,6 +55,7 @@ module ansd_in_parser #(
     EXPECT_BLOCK,
     EXPECT_HEADER,
     COUNTS,
+    ACCEPT,
     PAYLOAD,
     DISCARD,
     ZERO_FILL
@@ -227,6 +228,7 @@ module ansd_in_parser #(
   logic [8:0]  header_state_a;
   logic [8:0]  header_state_b;
   logic [17:0] header_beats;
+  logic        header_payload;
   logic        header_clock;
 
   ansd_clock_gate header_gate (
@@ -246,6 +248,7 @@ module ansd_in_parser #(
 
   assign descriptor = {header_stream, header_length, header_bits, header_state_a, header_state_b};
   assign header_beats = {1'b0, header_bits[23:7]} + {17'd0, header_bits[6:0] != 7'd0};
+  assign header_payload = header_bits != 24'd0;
 
   // Payload expected per lane and table half
 
@@ -297,7 +300,7 @@ module ansd_in_parser #(
         if (reset) begin
           half_expecting <= 1'b0;
         end else if (half_accept) begin
-          half_expecting <= header_beats != 18'd0;
+          half_expecting <= header_payload;
         end else if (half_take && lane_done) begin
           half_expecting <= 1'b0;
         end
@@ -331,7 +334,7 @@ module ansd_in_parser #(
     always_ff @(posedge clk) begin
       if (reset) begin
         oldest <= 1'b0;
-      end else if (lane_accept && header_beats != 18'd0 && !expecting[lane][~target_half]) begin
+      end else if (lane_accept && header_payload && !expecting[lane][~target_half]) begin
         oldest <= target_half;
       end else if (lane_done) begin
         oldest <= ~oldest;
@@ -460,8 +463,8 @@ module ansd_in_parser #(
   assign count_high = count_even > 16'd512 || count_odd > 16'd512;
   assign sum_next = count_sum + {1'b0, count_even[9:0]} + {1'b0, count_odd[9:0]};
   assign final_word = beat_index == 5'd31 && word_index == 2'd3;
-  assign sum_wrong = sum_over || sum_next != 11'd512;
-  assign counts_last = no_more_substreams && !any_expecting && header_beats == 18'd0;
+  assign sum_wrong = sum_over || count_sum != 11'd512;
+  assign counts_last = no_more_substreams && !any_expecting && !header_payload;
 
   ansd_clock_gate counts_gate (
     .clock      (clk),
@@ -589,19 +592,29 @@ module ansd_in_parser #(
       COUNTS: begin
         if (head_valid) begin
           count_step = 1'b1;
-          consume = word_index == 2'd3;
+          consume = word_index == 2'd3 && !final_word;
           if (count_high) begin
             code = 4'd2;
-          end else if (final_word && sum_wrong) begin
-            code = 4'd3;
-          end else if (word_index == 2'd3 && head_last && !(final_word && counts_last)) begin
+          end else if (word_index == 2'd3 && !final_word && head_last) begin
             code = 4'd6;
-          end else if (final_word && counts_last && !head_last) begin
-            code = 4'd7;
           end else if (final_word) begin
-            accept = 1'b1;
-            state_next = counts_last ? EXPECT_BLOCK : EXPECT_HEADER;
+            state_next = ACCEPT;
           end
+        end
+      end
+      // The last count beat stays one more cycle, so that the sum check
+      // starts from a register.
+      ACCEPT: begin
+        consume = 1'b1;
+        if (sum_wrong) begin
+          code = 4'd3;
+        end else if (head_last && !counts_last) begin
+          code = 4'd6;
+        end else if (!head_last && counts_last) begin
+          code = 4'd7;
+        end else begin
+          accept = 1'b1;
+          state_next = counts_last ? EXPECT_BLOCK : EXPECT_HEADER;
         end
       end
       PAYLOAD: begin

@@ -37,7 +37,7 @@ module ansd_out_packer #(
   logic [LANES-1:0]        grant;
   logic [LANES-1:0]        send;
   logic [LANES-1:0][127:0] send_data;
-  logic [LANES-1:0][4:0]   send_count;
+  logic [LANES-1:0][15:0]  send_keep;
   logic [LANES-1:0][7:0]   send_dest;
   logic [LANES-1:0]        send_last;
   logic                    slice_load;
@@ -58,7 +58,7 @@ module ansd_out_packer #(
     logic [7:0]   fill_dest;
     logic [127:0] fill_data;
     logic         send_valid;
-    logic [4:0]   send_count_q;
+    logic [15:0]  send_keep_q;
     logic         send_last_q;
     logic [7:0]   send_dest_q;
     logic [127:0] send_data_q;
@@ -137,7 +137,9 @@ module ansd_out_packer #(
 
     always_ff @(posedge send_clock) begin
       send_data_q <= fill_data;
-      send_count_q <= fill_count;
+      for (int index = 0; index < 16; index++) begin
+        send_keep_q[index] <= fill_count > 5'(index);
+      end
       send_last_q <= fill_last;
       send_dest_q <= fill_dest;
     end
@@ -145,7 +147,7 @@ module ansd_out_packer #(
     assign lane_ready[lane] = send_valid;
     assign lane_holds[lane] = send_valid || fill_ready || fill_count != 5'd0;
     assign send_data[lane] = send_data_q;
-    assign send_count[lane] = send_count_q;
+    assign send_keep[lane] = send_keep_q;
     assign send_dest[lane] = send_dest_q;
     assign send_last[lane] = send_last_q;
   end
@@ -183,19 +185,20 @@ module ansd_out_packer #(
   // Output register slice
 
   logic [127:0] beat_data;
-  logic [4:0]   beat_count;
+  logic [15:0]  beat_keep;
   logic [7:0]   beat_dest;
   logic         beat_last;
+  logic         slice_clock;
 
   always_comb begin
     beat_data = '0;
-    beat_count = '0;
+    beat_keep = '0;
     beat_dest = '0;
     beat_last = 1'b0;
     for (int lane = 0; lane < LANES; lane++) begin
       if (grant[lane]) begin
         beat_data = beat_data | send_data[lane];
-        beat_count = beat_count | send_count[lane];
+        beat_keep = beat_keep | send_keep[lane];
         beat_dest = beat_dest | send_dest[lane];
         beat_last = beat_last | send_last[lane];
       end
@@ -210,16 +213,21 @@ module ansd_out_packer #(
     end
   end
 
-  // The slice loads under m_axis_tready, so it takes a plain enable rather
-  // than a clock gate whose enable would come from a port.
-  always_ff @(posedge clk) begin
-    if (slice_take) begin
-      m_axis_tdest <= beat_dest;
-      m_axis_tlast <= beat_last;
-      for (int position = 0; position < 16; position++) begin
-        m_axis_tkeep[position] <= beat_count > 5'(position);
-        m_axis_tdata[8 * position +: 8] <= beat_count > 5'(position) ? beat_data[8 * position +: 8] : 8'd0;
-      end
+  // The slice gate takes m_axis_tready through its enable alone, which keeps
+  // the port off the 153 data inputs.
+  ansd_clock_gate slice_gate (
+    .clock      (clk),
+    .enable     (slice_take),
+    .test_enable(scan_en),
+    .gated_clock(slice_clock)
+  );
+
+  always_ff @(posedge slice_clock) begin
+    m_axis_tkeep <= beat_keep;
+    m_axis_tdest <= beat_dest;
+    m_axis_tlast <= beat_last;
+    for (int position = 0; position < 16; position++) begin
+      m_axis_tdata[8 * position +: 8] <= beat_keep[position] ? beat_data[8 * position +: 8] : 8'd0;
     end
   end
 

@@ -748,13 +748,18 @@ module ansd_tb;
   // BUILT_SINGLE has one symbol and no payload. BUILT_OVERRUN has no payload, so each substream with
   // bytes ends with code 10, and with special >= 0 only that substream has bytes. BUILT_FILL gives each
   // substream 8 zero bits a byte, withholds the chunk of substream special and stops on a code 9 beat,
-  // so that substream completes from fill beats alone. BUILT_PAST_END declares 20 bits fewer than the
-  // bytes need and sets every bit past the end of the payload, which must read as zero.
+  // so that substream completes from fill beats alone. With special >= LANES the block stops instead
+  // on a type 0 beat with TLAST (code 6), so the whole fill comes after the TLAST beat. The
+  // withheld substream is 17 to 64 bytes long and needs two to four fill beats. BUILT_PAST_END
+  // declares 20 bits fewer than the bytes need and sets every bit past the end of the payload, which
+  // must read as zero. A length_step above 1 makes every length drawn from 1 to max_length a multiple
+  // of that step.
   function automatic logic [23:0] payload_bits(int kind, int length);
     return kind == BUILT_FILL ? 24'(8 * length) : kind == BUILT_PAST_END ? 24'(8 * length - 20) : 24'd0;
   endfunction
 
-  task automatic load_built_block(string name, int kind, int substreams, int max_length, int special);
+  task automatic load_built_block(string name, int kind, int substreams, int max_length, int special,
+                                  int length_step = 1);
     logic [127:0] counts;
     logic [8:0] states [2];
     int lengths [2 * LANES];
@@ -767,9 +772,12 @@ module ansd_tb;
     in_beat[in_total++] = {1'b0, 96'd0, 16'(substreams), 8'(LANES), 8'h01};
     for (int i = 0; i < substreams; i++) begin
       lengths[i] = kind == BUILT_SINGLE ? int'(random_test(max_length + 1)) :
-                   kind == BUILT_PAST_END ? 3 + int'(random_test(max_length - 2)) : 1 + int'(random_test(max_length));
+                   kind == BUILT_PAST_END ? 3 + int'(random_test(max_length - 2)) :
+                   length_step * (1 + int'(random_test(max_length / length_step)));
       if ((kind == BUILT_OVERRUN && special >= 0 && i != special) || (kind == BUILT_FILL && i == special + LANES))
         lengths[i] = 0;
+      if (kind == BUILT_FILL && i == special)
+        lengths[i] = 17 + int'(random_test(48));
       states[0] = 9'(random_test(512));
       states[1] = 9'(random_test(512));
       in_beat[in_total++] = {1'b0, 39'd0, states[1], 7'd0, states[0], 8'd0,
@@ -815,13 +823,16 @@ module ansd_tb;
         end
 
     // a beat of type 0 where a header is expected
-    if (kind == BUILT_FILL) begin
+    if (kind == BUILT_FILL && special < LANES) begin
       in_beat[in_total++] = {1'b0, 96'd0, 32'h1234_0000};
       in_beat[in_total++] = {1'b1, 128'd0};
+    end else if (kind == BUILT_FILL) begin
+      in_beat[in_total++] = {1'b1, 96'd0, 32'h1234_0000};
     end
 
     case_name[case_count] = name;
-    case_regs[case_count][0] = kind == BUILT_FILL ? 32'd9 : kind == BUILT_SINGLE || total == 0 ? 32'd0 : 32'd10;
+    case_regs[case_count][0] = kind == BUILT_FILL ? (special < LANES ? 32'd9 : 32'd6) :
+                               kind == BUILT_SINGLE || total == 0 ? 32'd0 : 32'd10;
     case_regs[case_count][1] = {31'd0, case_regs[case_count][0] != 0};
     case_regs[case_count][2] = 32'd1;
     case_regs[case_count][3] = 32'(substreams);
@@ -1368,6 +1379,16 @@ module ansd_tb;
       batch_begin();
       load_built_block($sformatf("payload overrun on lane %0d", i), BUILT_OVERRUN, 2 * LANES, 40, i + LANES * (i % 2));
       batch_run($sformatf("payload overrun on lane %0d", i));
+      clear_flags(2'b01);
+    end
+
+    // We overrun the other table half by a multiple of 64 bits, since at 8 bits a step a length that is
+    // a multiple of 8 would bring a window count that wraps below zero back to exactly zero.
+    for (int i = 0; i < LANES; i++) begin
+      batch_begin();
+      load_built_block($sformatf("overrun by a multiple of 64 bits on lane %0d", i), BUILT_OVERRUN, 2 * LANES, 40,
+                       i + LANES * ((i + 1) % 2), 8);
+      batch_run($sformatf("overrun by a multiple of 64 bits on lane %0d", i));
       clear_flags(2'b01);
     end
 

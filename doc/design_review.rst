@@ -53,8 +53,9 @@ second review of the plan, after the first RTL was written.
        header to about 256 cycles, longer than a FIFO covers, and all lanes
        starve.
      - high
-     - The parser has strict priority. A build takes at most 512 cycles,
-       within the 683-cycle cadence of six lanes.
+     - The parser has strict priority. A build takes about 260 cycles for
+       text-like counts and 513 at worst, within the 683-cycle cadence of
+       six lanes.
      - bench runs ``test=workload`` and ``test=headers``
    * - R6
      - The south macro row with 14 um channels does not fit beside the

@@ -91,32 +91,32 @@ are ignored. A write changes only the bytes whose ``wstrb`` bit is set.
 Every access gets an OKAY response. An address not listed reads as zero and
 ignores writes.
 
-=======  ======================  ======  =======  ==========================================
-Address  Name                    Access  Reset    Content
-=======  ======================  ======  =======  ==========================================
+=======  ======================  ======  ==========  ==========================================
+Address  Name                    Access  Reset       Content
+=======  ======================  ======  ==========  ==========================================
 0x000    ``ID``                  RO      0x414E5344  constant, "ANSD"
 0x004    ``LANES``               RO      ``LANES``   lane count in [3:0]
-0x008    ``IRQ_ENABLE``          RW      0        [0] format error, [1] block received
-0x00C    ``STATUS``              RO/W1C  0        [0] ``format_error``, sticky, write 1 to
-                                                  clear; [1] ``block_received``, sticky,
-                                                  write 1 to clear; [8] ``busy``, read only
-0x010    ``ERROR_CODE``          RO      0        [3:0] code of the first format error
-                                                  since ``format_error`` was last clear
-0x014    ``COMMAND``             WO      0        [0] write 1 to clear the three counters;
-                                                  reads as 0
-0x018    ``BLOCK_COUNT``         RO      0        blocks whose TLAST beat the parser took,
-                                                  including blocks with a format error
-0x01C    ``SUBSTREAM_COUNT``     RO      0        packets completed on ``m_axis`` (TLAST
-                                                  transfers)
-0x020    ``BYTE_COUNT``          RO      0        bytes transferred on ``m_axis`` (set TKEEP
-                                                  bits), wrapping at 2^32
-=======  ======================  ======  =======  ==========================================
+0x008    ``IRQ_ENABLE``          RW      0           [0] format error, [1] block received
+0x00C    ``STATUS``              RO/W1C  0           [0] ``format_error``, sticky, write 1 to
+                                                     clear; [1] ``block_received``, sticky,
+                                                     write 1 to clear; [8] ``busy``, read only
+0x010    ``ERROR_CODE``          RO      0           [3:0] code of the first format error
+                                                     since ``format_error`` was last clear
+0x014    ``COMMAND``             WO      0           [0] write 1 to clear the three counters;
+                                                     reads as 0
+0x018    ``BLOCK_COUNT``         RO      0           blocks whose TLAST beat the parser took,
+                                                     including blocks with a format error
+0x01C    ``SUBSTREAM_COUNT``     RO      0           packets completed on ``m_axis`` (TLAST
+                                                     transfers)
+0x020    ``BYTE_COUNT``          RO      0           bytes transferred on ``m_axis`` (set TKEEP
+                                                     bits), wrapping at 2^32
+=======  ======================  ======  ==========  ==========================================
 
 ``busy`` is high while the parser is inside a block, a lane has an
 unfinished substream, or the packer holds a byte.
 
-``irq`` is high while (``STATUS``[1:0] & ``IRQ_ENABLE``[1:0]) is not zero,
-updated at each AXI4-Lite edge.
+``irq`` is high while a flag in ``STATUS`` bits 1 and 0 is set together with
+the same bit of ``IRQ_ENABLE``. It is updated at each AXI4-Lite edge.
 
 Requests that meet
 ------------------

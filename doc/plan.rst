@@ -19,26 +19,26 @@ description, which is the reference for verification.
 Units
 -----
 
-=====================  ======================================================
-Module                 Function
-=====================  ======================================================
-``ansd_top``           ports, reset pipelines, AXI4-Lite clock gate, wiring
-``ansd_in_parser``     input register slice, block and substream headers,
-                       counts into the counts macro, payload into the FIFOs,
-                       format checks
-``ansd_table_builder`` reads one substream's counts and writes its 512 decode
-                       entries into the idle table of its lane
-``ansd_refill_fifo``   8 entries of 128 bits per lane, read 32 bits at a time
-``ansd_lane``          two interleaved tANS states, the bit window, one byte
-                       per cycle
-``ansd_out_packer``    two 16-byte staging buffers per lane, round-robin over
-                       ready beats, output register slice
-``ansd_axil_regs``     AXI4-Lite slave, configuration, status, counters, irq
-``ansd_table_ram``     wrapper of ``fakeram_256x64`` with its port mux
-``ansd_counts_ram``    wrapper of ``fakeram7_256x32``
-``ansd_clock_gate``    wrapper of the ASAP7 integrated clock gate
-``ansd_reset_sync``    reset distribution pipeline
-=====================  ======================================================
+======================  ======================================================
+Module                  Function
+======================  ======================================================
+``ansd_top``            ports, reset pipelines, AXI4-Lite clock gate, wiring
+``ansd_in_parser``      input register slice, block and substream headers,
+                        counts into the counts macro, payload into the FIFOs,
+                        format checks
+``ansd_table_builder``  reads one substream's counts and writes its 512 decode
+                        entries into the idle table of its lane
+``ansd_refill_fifo``    8 entries of 128 bits per lane, read 32 bits at a time
+``ansd_lane``           two interleaved tANS states, the bit window, one byte
+                        per cycle
+``ansd_out_packer``     two 16-byte staging buffers per lane, round-robin over
+                        ready beats, output register slice
+``ansd_axil_regs``      AXI4-Lite slave, configuration, status, counters, irq
+``ansd_table_ram``      wrapper of ``fakeram_256x64`` with its port mux
+``ansd_counts_ram``     wrapper of ``fakeram7_256x32``
+``ansd_clock_gate``     wrapper of the ASAP7 integrated clock gate
+``ansd_reset_sync``     reset distribution pipeline
+======================  ======================================================
 
 Normal operation
 ----------------
@@ -340,19 +340,23 @@ Resets
 Both resets are active low and synchronous, because ASAP7 has no scan
 flip-flop with an asynchronous reset.
 
-=================  =========  =============  ===================================
-Reset              Domain     Minimum length What it clears
-=================  =========  =============  ===================================
-``aresetn``        main       8 ``clk``      the datapath, every table valid
-                              cycles         flag and FIFO, the main-domain
-                                             status (flags, ``ERROR_CODE``,
-                                             counters), both ends of every
-                                             toggle pair
-``s_axil_aresetn`` AXI4-Lite  4 ``axil_clk`` ``IRQ_ENABLE``, the flags and
-                              cycles (8      ``ERROR_CODE``, any AXI4-Lite
-                              ``clk``)       transaction, both ends of every
-                                             toggle pair
-=================  =========  =============  ===================================
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Domain
+     - Minimum length
+     - What it clears
+   * - ``aresetn``
+     - main
+     - 8 ``clk`` cycles
+     - the datapath, every table valid flag and FIFO, the main-domain status
+       (flags, ``ERROR_CODE``, counters), both ends of every toggle pair
+   * - ``s_axil_aresetn``
+     - AXI4-Lite
+     - 4 ``axil_clk`` cycles (8 ``clk`` cycles)
+     - ``IRQ_ENABLE``, the flags and ``ERROR_CODE``, any AXI4-Lite
+       transaction, both ends of every toggle pair
 
 Each reset is distributed through a two-stage register pipeline in its own
 domain. Logic in the other domain uses that pipeline's output, never the
@@ -424,6 +428,36 @@ and the power grid has no rail, strap or via below M5 inside it.
 Input stream pins are on the west edge between the rows, output stream pins
 on the upper half of the east edge, and AXI4-Lite, clock, resets, scan and
 ``irq`` on the south edge. Signals route on M2 to M7.
+
+Sizes and margins
+-----------------
+
+The first synthesis of the full RTL at ``LANES`` = 6 gave 43,000 cells and
+6,082 um2 of standard cells. The 13 macros add 8,778 um2 (twelve of
+16.72 x 42.0 um and one of 8.36 x 42.0 um). At 53% utilization the core
+needs 28,030 um2, which at 1.5:1 gives a core of 205.6 x 136.4 um and a die
+of 207.8 x 138.5 um with the row margins. The planned 50,000 placed cells
+were an estimate, and the outline follows the synthesized area instead.
+
+Each lane's macro pair takes 2 x 16.72 um plus a 12 um channel, 45.4 um. The
+north row of three lanes with 2 um gaps is 140 um long from 6 um in, which
+leaves about 60 um free in the north-east corner. The south row, the counts
+macro and three lanes, is about 153 um long and ends at the east edge, so it
+starts about 50 um in from the west edge.
+
+The lane's D stage has 1176 ps less 35 ps of uncertainty, 5% derates and the
+macro's 55 ps setup. The R stage needs the macro's 240 ps read plus a 2:1
+select before the entry register. At placement with ideal clocks the worst
+path in the main domain has 66.6 ps of slack (run place-1), and it is the
+window refill from the FIFO rather than the table loop.
+
+A counts header holds the parser for 128 cycles plus one for the sum check.
+A FIFO of 8 entries of 128 bits lasts 146 cycles at 7 bits a symbol, so
+lanes keep decoding through it. A build takes 256 word writes, about 260
+cycles for text-like counts and at most 513 cycles in the worst case found,
+with all counts in the last word and 128 reads refused by the parser. Six
+lanes finish a 4 KiB substream between them every 683 cycles, so one
+builder keeps up.
 
 Test
 ----

@@ -24,7 +24,7 @@ run = IN=$(BUILD)/$(2).odb OUT=$(BUILD)/$(3).odb SDC=$(SDC) \
       $(STAGE) $(3) "$(BUILD)/$(2).odb flow/$(1).tcl $(SESSION)" $(OPENROAD) flow/$(1).tcl
 
 .PHONY: synth floorplan macros pins keepout taps pdn scan global_place stitch place repair \
-        check_floorplan check-floorplan image clean test model model-check early signoff
+        check-floorplan image clean test model model-check early signoff
 
 # Synthesis
 synth:
@@ -64,19 +64,16 @@ stitch: global_place
 	@$(call run,stitch,9_place,10_stitch)
 
 # The CI target: the flow through global placement and scan stitching, held
-# to its constraints, macros, supplies and the floorplan targets
+# to its constraints, macros and supplies
 place: stitch
 	@IN=$(BUILD)/10_stitch.odb SDC=$(SDC) $(STAGE) check_place "" $(OPENROAD) scripts/check_place.tcl
-	@FLOORPLAN=$(BUILD)/2_floorplan.odb PLACED=$(BUILD)/10_stitch.odb $(OPENROAD) scripts/check_floorplan.tcl
 
 repair: stitch
 	@$(call run,repair,10_stitch,11_repair)
 
-check_floorplan:
-	@FLOORPLAN=$(BUILD)/2_floorplan.odb PLACED=$(BUILD)/11_repair.odb $(OPENROAD) scripts/check_floorplan.tcl
-
 image: repair
-	@xvfb-run -a $(OPENROAD) -gui scripts/image.tcl
+	@echo 'read_db $(BUILD)/11_repair.odb; write_def $(BUILD)/11_repair.def' | openroad -no_init -exit >/dev/null
+	@klayout -zz -r scripts/image.py -rd def_file=$(BUILD)/11_repair.def -rd png=$(BUILD)/placed.png
 
 clean:
 	rm -rf $(BUILD)
@@ -104,3 +101,14 @@ check-floorplan: place
 # Whole sign-off; the flow ends at placement for now, so the layout checks fail
 signoff: repair
 	signoff run signoff/ansd.toml -j $(THREADS)
+
+# Scan shift simulation of the stitched database
+.PHONY: check-scan
+check-scan:
+	@test -f $(BUILD)/10_stitch.odb || { echo "check-scan: $(BUILD)/10_stitch.odb is missing, run make place first"; exit 1; }
+	@BUILD=$(BUILD) scripts/scan_shift.sh
+
+# Four-state reset simulation of ansd_top from power-up
+.PHONY: check-reset
+check-reset:
+	tests/reset_x/run.sh

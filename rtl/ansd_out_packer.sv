@@ -214,18 +214,28 @@ module ansd_out_packer #(
   end
 
   // The slice gate takes m_axis_tready through its enable alone, which keeps
-  // the port off the 153 data inputs.
+  // the port off the 153 data inputs. It also opens in reset, so that TKEEP,
+  // TDEST and TLAST are known before the first beat.
   ansd_clock_gate slice_gate (
     .clock      (clk),
-    .enable     (slice_take),
+    .enable     (slice_take || reset),
     .test_enable(scan_en),
     .gated_clock(slice_clock)
   );
 
   always_ff @(posedge slice_clock) begin
-    m_axis_tkeep <= beat_keep;
-    m_axis_tdest <= beat_dest;
-    m_axis_tlast <= beat_last;
+    if (reset) begin
+      m_axis_tkeep <= '0;
+      m_axis_tdest <= '0;
+      m_axis_tlast <= 1'b0;
+    end else begin
+      m_axis_tkeep <= beat_keep;
+      m_axis_tdest <= beat_dest;
+      m_axis_tlast <= beat_last;
+    end
+  end
+
+  always_ff @(posedge slice_clock) begin
     for (int position = 0; position < 16; position++) begin
       m_axis_tdata[8 * position +: 8] <= beat_keep[position] ? beat_data[8 * position +: 8] : 8'd0;
     end

@@ -53,54 +53,58 @@ proc register_before {net} {
   return {}
 }
 
-proc port_registers {ports} {
-  set found {}
-  foreach name $ports {
-    set bterm [$::block findBTerm $name]
-    set net [$bterm getNet]
-    if {$net eq "NULL"} continue
-    if {[$bterm getIoType] eq "INPUT"} {
-      lappend found {*}[registers_behind $net]
-    } else {
-      lappend found {*}[register_before $net]
-    }
+proc port_registers {name} {
+  set bterm [$::block findBTerm $name]
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    return {}
   }
-  return [lsort -unique $found]
+  if {[$bterm getIoType] eq "INPUT"} {
+    return [lsort -unique [registers_behind $net]]
+  }
+  return [register_before $net]
 }
 
-# Inclusive regions keep their registers inside and let other cells in.
-proc guide {name registers x1 y1 x2 y2} {
-  set region [odb::dbRegion_create $::block $name]
-  odb::dbBox_create $region $x1 $y1 $x2 $y2
-  $region setRegionType INCLUSIVE
-  set group [odb::dbGroup_create $region $name]
-  foreach inst $registers {
-    $group addInst $inst
-  }
-  puts "$name: [llength $registers] registers"
-  return [llength $registers]
+proc pin_y {name} {
+  set box [[$::block findBTerm $name] getBBox]
+  return [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
-# Input registers along the west edge between the macro rows
-set south_row_top 0
-set north_row_bottom $core_north
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} continue
-  set box [$inst getBBox]
-  if {[$box yMin] < [$core yCenter]} {
-    set south_row_top [expr {max($south_row_top, [$box yMax])}]
-  } else {
-    set north_row_bottom [expr {min($north_row_bottom, [$box yMin])}]
+# The port registers are set down beside their pins and held there while the
+# placer spreads the other cells, then freed for legalization.
+set guided {}
+proc set_down {inst x y} {
+  $inst setLocation $x $y
+  $inst setPlacementStatus FIRM
+  lappend ::guided $inst
+}
+
+# Input registers at the west edge, each at the height of its pin
+set column [um 1.5]
+foreach name $west_pins {
+  set x [expr {$core_west + [um 1.0]}]
+  foreach inst [port_registers $name] {
+    set_down $inst $x [pin_y $name]
+    incr x $column
   }
 }
-set input_count [guide input_registers [port_registers $west_pins] \
-  $core_west [expr {$south_row_top + [um $macro_halo]}] \
-  [expr {$core_west + [um $input_region_width]}] [expr {$north_row_bottom - [um $macro_halo]}]]
+set input_count [llength $guided]
 
-# Output registers in the north-east corner
-lassign $output_region_size region_width region_height
-set output_count [guide output_registers [port_registers $east_pins] \
-  [expr {$core_east - [um $region_width]}] [expr {$core_north - [um $region_height]}] $core_east $core_north]
+# Output registers in the north-east corner, in the order of their pins
+set corner_bottom [expr {$core_north - [um $output_region_height]}]
+set pins_bottom [$core yCenter]
+set scale [expr {double($core_north - $corner_bottom) / ($core_north - $pins_bottom)}]
+set index 0
+foreach name $east_pins {
+  foreach inst [port_registers $name] {
+    set y [expr {$corner_bottom + round(([pin_y $name] - $pins_bottom) * $scale)}]
+    set x [expr {$core_east - [um 3.0] - ($index % 3) * $column}]
+    set_down $inst $x [expr {min($y, $core_north - [um 0.3])}]
+    incr index
+  }
+}
+set output_count [expr {[llength $guided] - $input_count}]
+puts "port registers: $input_count input, $output_count output"
 
 # Tie cells
 # Synthesis leaves one tie cell of each kind for the whole block, which
@@ -115,15 +119,11 @@ foreach {cell port} {TIEHIx1_ASAP7_75t_L H TIELOx1_ASAP7_75t_L L} {
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 global_placement -timing_driven -density 0.60
 
+# Supplies of the placer's buffers
 global_connect
 
-# The regions only guide the global placer. The legalizer would keep every
-# other cell out of them, so they go once the registers are in place.
-foreach region [$block getRegions] {
-  foreach group [$region getGroups] {
-    odb::dbGroup_destroy $group
-  }
-  odb::dbRegion_destroy $region
+foreach inst $guided {
+  $inst setPlacementStatus PLACED
 }
 
 # Legal placement, so that stitching and the checks see final positions

@@ -51,8 +51,7 @@ set south_pins_start 2.0
 set south_pins_end 48.0
 
 # Placement guidance for the port registers
-set input_region_width 15.0
-set output_region_size {50.0 45.0}
+set output_region_height 40.0
 
 # Scan
 set scan_chains 16

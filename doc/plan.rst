@@ -432,11 +432,11 @@ on the upper half of the east edge, and AXI4-Lite, clock, resets, scan and
 Sizes and margins
 -----------------
 
-The first synthesis of the full RTL at ``LANES`` = 6 gave 43,000 cells and
-6,082 um2 of standard cells. The 13 macros add 8,778 um2 (twelve of
-16.72 x 42.0 um and one of 8.36 x 42.0 um). At 53% utilization the core
-needs 28,030 um2, which at 1.5:1 gives a core of 205.6 x 136.4 um and a die
-of 207.8 x 138.5 um with the row margins. The planned 50,000 placed cells
+Synthesis of the full RTL at ``LANES`` = 6 gives about 42,800 cells and
+6,111 um2 of standard cells (run place-2). The 13 macros add 8,778 um2
+(twelve of 16.72 x 42.0 um and one of 8.36 x 42.0 um). At 53% utilization
+the core needs about 28,100 um2, which at 1.5:1 gives a core of
+206.0 x 136.6 um and a die of 208.2 x 138.8 um with the rails inside it. The planned 50,000 placed cells
 were an estimate, and the outline follows the synthesized area instead.
 
 Each lane's macro pair takes 2 x 16.72 um plus a 12 um channel, 45.4 um. The
@@ -448,8 +448,8 @@ starts about 50 um in from the west edge.
 The lane's D stage has 1176 ps less 35 ps of uncertainty, 5% derates and the
 macro's 55 ps setup. The R stage needs the macro's 240 ps read plus a 2:1
 select before the entry register. At placement with ideal clocks the worst
-path in the main domain has 66.6 ps of slack (run place-1), and it is the
-window refill from the FIFO rather than the table loop.
+path in the main domain has 191 ps of slack (run place-2), in the parser's
+input slice. The table loop into the macro address has 262 ps.
 
 A counts header holds the parser for 128 cycles plus one for the sum check.
 A FIFO of 8 entries of 128 bits lasts 146 cycles at 7 bits a symbol, so

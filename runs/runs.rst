@@ -32,3 +32,14 @@ routing.
      - 42,560
      - 7,019
      - place-1.rst
+   * - place-2
+     - 7164823
+     - placement and repair (11_repair)
+     - +191.0
+     - 0
+     - +11.6
+     - not run
+     - not run
+     - 42,448
+     - 7,006
+     - place-2.rst

@@ -24,7 +24,7 @@ run = IN=$(BUILD)/$(2).odb OUT=$(BUILD)/$(3).odb SDC=$(SDC) \
       $(STAGE) $(3) "$(BUILD)/$(2).odb flow/$(1).tcl $(SESSION)" $(OPENROAD) flow/$(1).tcl
 
 .PHONY: synth floorplan macros pins keepout taps pdn scan global_place stitch place repair \
-        check-floorplan image clean test model model-check early signoff
+        cts cts_repair hold route_global route final gds check-floorplan image clean test model model-check early signoff
 
 # Synthesis
 synth:
@@ -71,6 +71,30 @@ place: stitch
 repair: stitch
 	@$(call run,repair,10_stitch,11_repair)
 
+# Clock tree
+cts: repair
+	@$(call run,cts,11_repair,12_cts)
+
+cts_repair: cts
+	@$(call run,cts_repair,12_cts,13_cts_repair)
+
+hold: cts_repair
+	@$(call run,hold,13_cts_repair,14_hold)
+
+# Routing
+route_global: hold
+	@$(call run,route_global,14_hold,15_route_global)
+
+route: route_global
+	@$(call run,route,15_route_global,16_route)
+
+# Fill and the final views
+final: route
+	@$(call run,final,16_route,17_final)
+
+gds: final
+	@PRODUCT=$(BUILD)/17_final.gds $(STAGE) 17_final_gds "$(BUILD)/17_final.def flow/gds.sh" flow/gds.sh $(BUILD)
+
 image: repair
 	@echo 'read_db $(BUILD)/11_repair.odb; write_def $(BUILD)/11_repair.def' | openroad -no_init -exit >/dev/null
 	@klayout -zz -r scripts/image.py -rd def_file=$(BUILD)/11_repair.def -rd png=$(BUILD)/placed.png
@@ -98,9 +122,15 @@ early: place
 check-floorplan: place
 	@FLOORPLAN=$(BUILD)/2_floorplan.odb PLACED=$(BUILD)/10_stitch.odb $(OPENROAD) scripts/check_floorplan.tcl
 
-# Whole sign-off; the flow ends at placement for now, so the layout checks fail
-signoff: repair
-	signoff run signoff/ansd.toml -j $(THREADS)
+# Whole sign-off from the GDS, then the own checks. Every check runs, and
+# the target fails if any of them fails.
+signoff: gds
+	@status=0; \
+	signoff run signoff/ansd.toml -j $(THREADS) --out build/signoff/ansd || status=1; \
+	for check in check-floorplan check-scan check-reset check-routed check-clock; do \
+	  $(MAKE) --no-print-directory $$check || status=1; \
+	done; \
+	exit $$status
 
 # Scan shift simulation of the stitched database
 .PHONY: check-scan
@@ -112,3 +142,14 @@ check-scan:
 .PHONY: check-reset
 check-reset:
 	tests/reset_x/run.sh
+
+# Cell mix, keep-out, routing layers and fill of the final database
+.PHONY: check-routed
+check-routed:
+	@test -f $(BUILD)/17_final.odb || { echo "check-routed: $(BUILD)/17_final.odb is missing, run make final first"; exit 1; }
+	@ROUTED=$(BUILD)/17_final.odb openroad -no_init -threads $(THREADS) -exit scripts/check_routed.tcl
+
+# Skew, insertion delay and macro clock lead at SS, TT and FF
+.PHONY: check-clock
+check-clock:
+	@DB=$(BUILD)/17_final.odb OUT=build/check_clock scripts/check_clock.sh

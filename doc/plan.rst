@@ -334,6 +334,31 @@ behind an ``ansd_clock_gate`` instance whose test enable is ``scan_en``. In
 shift mode ``scan_en`` is 1, every gate is open and the whole design runs on
 ``clk`` at 10 ns.
 
+Clock tree
+----------
+
+The tree is built after placement from ``clk`` with LVT buffers, whose
+delay is sized for M5 wires. The 260 clock gates hang on one subtree and
+each gated branch gets a subtree of its own below its gate. The tree
+builder's latency balancer then adds delay buffers ahead of the free
+registers' subtree, so that they end near the gated ones. It also puts a
+chain of about 17 delay buffers ahead of the AXI4-Lite gate, which would
+clock that domain some 500 ps after the rest, so the flow takes that chain
+out again.
+
+The macros are clocked about 60 ps ahead of the registers, which is the hold
+budget at their inputs. Their clock pins are taken off ``clk`` before the
+tree is built. Afterwards each macro gets a buffer of its own beside its
+clock pin, fed from a tree net with no clock gate above it whose arrival
+gives a lead closest to 60 ps. The early clock costs the path into the
+macro address the same 60 ps, and that path has about 260 ps of slack.
+
+The port budgets count from the mean arrival at the registers, so the SDC
+is read again once the tree exists. Hold is repaired in two sessions, at SS
+and then at FF, each with its corner's libraries alone. With both corners
+loaded, the timer gives ``axil_clk`` its slow-corner latency at the fast
+corner as well and shows hold misses of about 250 ps that do not exist.
+
 Resets
 ------
 

@@ -1,4 +1,4 @@
-# Outline and rows from the synthesized area
+# Outline and rows
 
 source [file join [file dirname [info script]] open.tcl]
 
@@ -20,18 +20,15 @@ foreach inst [$block getInsts] {
 }
 
 # Outline
-# The die keeps a margin around the core so that the outer rails stay inside
-# it. The die is 1.5:1, and the utilization counts over the core.
+# The outline was fixed at RTL freeze. It came from the synthesized area at
+# 53% utilization over the core and a 1.5:1 die, with a margin of four rows
+# around the core so that the outer rails stay inside the die.
 set row_height [expr {double([$site getHeight]) / $dbu}]
-set site_width [expr {double([$site getWidth]) / $dbu}]
 set margin [expr {4 * $row_height}]
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set b [expr {2 * $margin * ($aspect_ratio - 1)}]
-set core_height [expr {(-$b + sqrt($b * $b + 4 * $aspect_ratio * $core_area)) / (2 * $aspect_ratio)}]
-set core_height [expr {round($core_height / $row_height) * $row_height}]
-set width [expr {round((($core_height + 2 * $margin) * $aspect_ratio) / $site_width) * $site_width}]
-set height [expr {$core_height + 2 * $margin}]
+set width $die_width
+set height $die_height
 set core_width [expr {$width - 2 * $margin}]
+set core_height [expr {$height - 2 * $margin}]
 initialize_floorplan -die_area "0 0 $width $height" \
   -core_area "$margin $margin [expr {$width - $margin}] [expr {$height - $margin}]" \
   -site [$site getName]

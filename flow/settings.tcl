@@ -8,9 +8,11 @@ proc bus {name width} {
   return $bits
 }
 
-# Outline
+# Outline, fixed at RTL freeze
 set utilization 0.53
 set aspect_ratio 1.5
+set die_width 208.170
+set die_height 138.780
 
 # Macro rows
 # Each lane takes two table macros facing each other across the channel.

@@ -1,6 +1,7 @@
 #!/bin/sh
 # Run one flow stage when the content of its inputs has changed.
 # Usage: flow/stage.sh BUILD NAME "INPUT FILES" COMMAND ARGS...
+# The stage's product is BUILD/NAME.odb, or the file in PRODUCT.
 set -eu
 
 build=$1
@@ -10,6 +11,7 @@ shift 3
 
 mkdir -p "$build"
 stamp="$build/$name.sha256"
+product=${PRODUCT:-$build/$name.odb}
 log="$build/$name.log"
 
 # Stamp over the inputs' content, the command and the thread count
@@ -19,7 +21,7 @@ current=$( (for file in $inputs; do
             done
             echo "$*" "${THREADS:-}") | sha256sum | cut -d' ' -f1)
 
-if [ -f "$build/$name.odb" ] && [ -f "$stamp" ] && [ "$(cat "$stamp")" = "$current" ]; then
+if [ -f "$product" ] && [ -f "$stamp" ] && [ "$(cat "$stamp")" = "$current" ]; then
   echo "$name: inputs unchanged"
   exit 0
 fi

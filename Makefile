@@ -95,9 +95,8 @@ final: route
 gds: final
 	@PRODUCT=$(BUILD)/17_final.gds $(STAGE) 17_final_gds "$(BUILD)/17_final.def flow/gds.sh" flow/gds.sh $(BUILD)
 
-image: repair
-	@echo 'read_db $(BUILD)/11_repair.odb; write_def $(BUILD)/11_repair.def' | openroad -no_init -exit >/dev/null
-	@klayout -zz -r scripts/image.py -rd def_file=$(BUILD)/11_repair.def -rd png=$(BUILD)/placed.png
+image: final
+	@klayout -zz -r scripts/image.py -rd def_file=$(BUILD)/17_final.def -rd png=$(BUILD)/final.png
 
 clean:
 	rm -rf $(BUILD)

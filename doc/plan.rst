@@ -461,8 +461,12 @@ Synthesis of the full RTL at ``LANES`` = 6 gives about 42,800 cells and
 6,111 um2 of standard cells (run place-2). The 13 macros add 8,778 um2
 (twelve of 16.72 x 42.0 um and one of 8.36 x 42.0 um). At 53% utilization
 the core needs about 28,100 um2, which at 1.5:1 gives a core of
-206.0 x 136.6 um and a die of 208.2 x 138.8 um with the rails inside it. The planned 50,000 placed cells
-were an estimate, and the outline follows the synthesized area instead.
+206.01 x 136.62 um (28,145 um2) and a die of 208.17 x 138.78 um
+(28,890 um2) with a margin of four rows around the core. This outline was
+fixed at RTL freeze, so the floorplan no longer follows the synthesized
+area. The planned 50,000 placed cells were an estimate. Scan, the clock
+tree and about 10,000 hold buffers bring the routed design to about 55,000
+cells.
 
 Each lane's macro pair takes 2 x 16.72 um plus a 12 um channel, 45.4 um. The
 north row of three lanes with 2 um gaps is 140 um long from 6 um in, which

@@ -1,4 +1,4 @@
-# Picture of a placed DEF: cells, macros, keep-out and pins
+# Picture of a placed or routed DEF: cells, macros, keep-out and pins
 # Usage: klayout -zz -r scripts/image.py -rd def_file=<def> -rd png=<png>
 
 import os
@@ -46,7 +46,7 @@ for instance in top.each_inst():
     name = instance.cell.name
     if name.startswith("fakeram"):
         top.shapes(macros).insert(sizes[name].transformed(instance.trans))
-    elif name in sizes:
+    elif name in sizes and not name.startswith("FILLER"):
         top.shapes(cells).insert(sizes[name].transformed(instance.trans))
 for name in ("PLACEMENT_BLK",):
     index = layout.find_layer(name)

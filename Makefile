@@ -24,7 +24,7 @@ run = IN=$(BUILD)/$(2).odb OUT=$(BUILD)/$(3).odb SDC=$(SDC) \
       $(STAGE) $(3) "$(BUILD)/$(2).odb flow/$(1).tcl $(SESSION)" $(OPENROAD) flow/$(1).tcl
 
 .PHONY: synth floorplan macros pins keepout taps pdn scan global_place stitch place repair \
-        cts cts_repair hold route_global route final gds check-floorplan image clean test model model-check early signoff
+        cts cts_repair hold route_global route final eco gds check-floorplan image clean test model model-check early signoff
 
 # Synthesis
 synth:
@@ -93,7 +93,12 @@ final: route
 	@$(call run,final,16_route,17_final)
 
 gds: final
-	@PRODUCT=$(BUILD)/17_final.gds $(STAGE) 17_final_gds "$(BUILD)/17_final.def flow/gds.sh" flow/gds.sh $(BUILD)
+	@PRODUCT=$(BUILD)/17_final.gds $(STAGE) 17_final_gds "$(BUILD)/17_final.def flow/gds.sh" flow/gds.sh $(BUILD) 17_final
+
+# Repair of the routed database against extracted parasitics. Its detailed
+# route does not converge yet (run route-2), so it is not part of gds.
+eco: final
+	@$(call run,eco,17_final,18_eco)
 
 image: final
 	@klayout -zz -r scripts/image.py -rd def_file=$(BUILD)/17_final.def -rd png=$(BUILD)/final.png

@@ -359,6 +359,17 @@ and then at FF, each with its corner's libraries alone. With both corners
 loaded, the timer gives ``axil_clk`` its slow-corner latency at the fast
 corner as well and shows hold misses of about 250 ps that do not exist.
 
+Routing leaves some hold misses and slow clock edges (run route-1). A stage
+on the routed database, ``make eco``, is written to mend them with
+extracted parasitics. Flops whose clock pin sees a slew over 50 ps, because
+a long wire separates them from their leaf buffer, get a buffer of their
+own, and hold is repaired again at FF. The AXI4-Lite registers sit behind
+two clock gates and come about 45 ps after the mean of ``clk`` at FF, and
+shift mode times the AXI4-Lite inputs against that mean, so the stage raises
+their hold requirement by the difference. Its detailed route of the changed
+nets does not converge yet (run route-2), so the GDS comes from the stage
+before it.
+
 Resets
 ------
 

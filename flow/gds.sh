@@ -3,6 +3,7 @@
 set -eu
 
 build=$1
+name=$2
 platform=$FLOW_HOME/platforms/asap7
 work=$build/gds
 mkdir -p "$work"
@@ -24,11 +25,11 @@ mkdir -p "$work"
 # The fakeram macros have no layout, so they stay empty cells in the GDS.
 GDS_ALLOW_EMPTY='fakeram.*' klayout -zz \
   -rd design_name=ansd_top \
-  -rd in_def="$build/17_final.def" \
+  -rd in_def="$build/$name.def" \
   -rd in_files="$platform/gds/asap7sc7p5t_28_L_220121a.gds $platform/gds/asap7sc7p5t_28_R_220121a.gds $platform/gds/asap7sc7p5t_28_SL_220121a.gds" \
   -rd seal_file="" \
-  -rd out_file="$build/17_final.gds" \
+  -rd out_file="$build/$name.gds" \
   -rd tech_file="$work/klayout.lyt" \
   -rd layer_map="" \
   -r "$FLOW_HOME/util/def2stream.py"
-test -s "$build/17_final.gds"
+test -s "$build/$name.gds"

@@ -1,11 +1,13 @@
 Runs
 ====
 
-One row per flow run that decided something. Slack is the worst setup
-slack at SS with ideal clocks and placement parasitics, hold the worst hold
-slack at SS, both in ps. Area is standard-cell area without taps, in um2.
-Overflow and DRC count are given once a run reaches global and detailed
-routing.
+One row per flow run that decided something. For the placement runs, slack
+is the worst setup slack at SS with ideal clocks and placement parasitics
+and hold the worst hold slack at SS. For routed runs both come from the
+whole sign-off run, over every mode and corner. Times are in ps. Area is
+standard-cell area without taps, in um2. Overflow is global routing's, and
+DRC counts the router's violations and the deck's judged markers.
+``signoff.csv`` holds the figures of the last recorded sign-off run.
 
 .. list-table::
    :header-rows: 1
@@ -43,3 +45,25 @@ routing.
      - 42,448
      - 7,006
      - place-2.rst
+   * - route-1
+     - e8ac634
+     - GDS and whole sign-off (17_final)
+     - +88.6
+     - 0
+     - -79.7
+     - 0
+     - 0
+     - 55,380
+     - 8,317
+     - route-1.rst
+   * - route-2
+     - e8ac634
+     - routed-database repair (18_eco), stopped in detailed route
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - 517,316 at 30% of the first pass
+     - not measured
+     - not measured
+     - route-2.rst

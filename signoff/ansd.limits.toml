@@ -75,3 +75,8 @@ macro_mw = { fakeram_256x64 = 2.5, fakeram7_256x32 = 1.0 }
 [[goal]]
 figure = "bench_sustained_pct"
 min = 83.34
+
+# Outline fixed at RTL freeze: 1.5:1 at 53% starting utilization, die 208.17 x 138.78 um.
+[[goal]]
+figure = "die_area_um2"
+max = 28890

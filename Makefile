@@ -24,7 +24,17 @@ run = IN=$(BUILD)/$(2).odb OUT=$(BUILD)/$(3).odb SDC=$(SDC) \
       $(STAGE) $(3) "$(BUILD)/$(2).odb flow/$(1).tcl $(SESSION)" $(OPENROAD) flow/$(1).tcl
 
 .PHONY: synth floorplan macros pins keepout taps pdn scan global_place stitch place repair \
-        cts cts_repair hold route_global route final eco gds check-floorplan image clean test model model-check early signoff
+        cts restitch cts_repair hold hold_shift route_global route_hold route final eco gds check-floorplan image clean test model model-check early signoff
+
+# A hold stage: script, input and output stage, SDC, corner and margin in ps
+hold_run = IN=$(BUILD)/$(2).odb OUT=$(BUILD)/$(3).odb SDC=$(4) \
+      $(STAGE) $(3) "$(BUILD)/$(2).odb flow/$(1).tcl flow/routing.tcl $(SESSION) $(4)" \
+      env CORNER=$(5) HOLD_MARGIN=$(6) $(OPENROAD) flow/$(1).tcl
+ROUTE_HOLD_MARGIN := 15
+
+# The routed database that the GDS, the netlist and the own checks take
+FINAL    := 17_final
+FINAL_DB := $(BUILD)/$(FINAL).odb
 
 # Synthesis
 synth:
@@ -75,18 +85,36 @@ repair: stitch
 cts: repair
 	@$(call run,cts,11_repair,12_cts)
 
-cts_repair: cts
-	@$(call run,cts_repair,12_cts,13_cts_repair)
+# Scan chains ordered by clock leaf
+restitch: cts
+	@IN=$(BUILD)/12_cts.odb OUT=$(BUILD)/12_restitch.odb SDC=$(SDC) STITCHED=$(BUILD)/10_stitch.chains \
+	  $(STAGE) 12_restitch "$(BUILD)/12_cts.odb $(BUILD)/10_stitch.chains $(BUILD)/10_stitch.rpt flow/restitch.tcl $(SESSION)" \
+	  $(OPENROAD) flow/restitch.tcl
 
+cts_repair: restitch
+	@$(call run,cts_repair,12_restitch,13_cts_repair)
+
+# Hold repair, one corner and mode a session: the function mode at FF, then
+# the shift mode at SS, where the AXI4-Lite inputs are tightest
 hold: cts_repair
-	@$(call run,hold,13_cts_repair,14_hold)
+	@$(call hold_run,hold,13_cts_repair,14_hold,constraints/func.sdc,FF,8)
+
+hold_shift: hold
+	@$(call hold_run,hold,14_hold,14_hold_shift,constraints/shift.sdc,SS,10)
 
 # Routing
-route_global: hold
-	@$(call run,route_global,14_hold,15_route_global)
+route_global: hold_shift
+	@IN=$(BUILD)/14_hold_shift.odb OUT=$(BUILD)/15_route_global.odb SDC=$(SDC) \
+	  $(STAGE) 15_route_global "$(BUILD)/14_hold_shift.odb flow/route_global.tcl flow/routing.tcl $(SESSION)" \
+	  $(OPENROAD) flow/route_global.tcl
 
-route: route_global
-	@$(call run,route,15_route_global,16_route)
+# Hold at FF again on the global routes, with the margin that the difference
+# between global-route and extracted parasitics called for in run route-1
+route_hold: route_global
+	@$(call hold_run,route_hold,15_route_global,15_route_hold,constraints/func.sdc,FF,$(ROUTE_HOLD_MARGIN))
+
+route: route_hold
+	@$(call run,route,15_route_hold,16_route)
 
 # Fill and the final views
 final: route
@@ -102,6 +130,36 @@ eco: final
 
 image: final
 	@klayout -zz -r scripts/image.py -rd def_file=$(BUILD)/17_final.def -rd png=$(BUILD)/final.png
+
+# I/O ECO revision
+# The output stream moves to the north edge and both streams get their new
+# budgets, on the base's final routed database, which BASE_DB names.
+ECO_BUILD := build/eco
+BASE_DB   := $(BUILD)/18_route_repair.odb
+ECO_SDC   := constraints/eco_func.sdc
+ECO_STAGE := flow/stage.sh $(ECO_BUILD)
+
+.PHONY: io_eco io_eco_gds check-eco-changes signoff-eco
+
+io_eco:
+	@IN=$(BASE_DB) OUT=$(ECO_BUILD)/io_eco.odb SDC=$(ECO_SDC) $(ECO_STAGE) io_eco \
+	  "$(BASE_DB) flow/io_eco.tcl $(wildcard flow/reroute.tcl) flow/open.tcl flow/settings.tcl $(ECO_SDC) constraints/func.sdc" \
+	  $(OPENROAD) flow/io_eco.tcl
+
+io_eco_gds: io_eco
+	@PRODUCT=$(ECO_BUILD)/io_eco.gds $(ECO_STAGE) io_eco_gds "$(ECO_BUILD)/io_eco.def flow/gds.sh" \
+	  flow/gds.sh $(ECO_BUILD) io_eco
+
+# Standard cells added, removed, resized or moved, at most 4% of the base's
+check-eco-changes:
+	@BASE=$(BASE_DB) ECO=$(ECO_BUILD)/io_eco.odb openroad -no_init -threads $(THREADS) -exit scripts/eco_changes.tcl
+
+# Whole sign-off of the ECO against its base, then the cell-change check
+signoff-eco: io_eco_gds
+	@status=0; \
+	signoff run signoff/ansd_eco.toml -D base=$(BASE_DB) -j $(THREADS) --out build/signoff/ansd_eco || status=1; \
+	$(MAKE) --no-print-directory check-eco-changes || status=1; \
+	exit $$status
 
 clean:
 	rm -rf $(BUILD)
@@ -131,16 +189,21 @@ check-floorplan: place
 signoff: gds
 	@status=0; \
 	signoff run signoff/ansd.toml -j $(THREADS) --out build/signoff/ansd || status=1; \
-	for check in check-floorplan check-scan check-reset check-routed check-clock; do \
+	for check in check-floorplan check-reset check-routed check-clock cell-report; do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
+	$(MAKE) --no-print-directory check-scan SCAN_DB=$(FINAL_DB) SCAN_REPORT=$(BUILD)/12_restitch.rpt || status=1; \
 	exit $$status
 
-# Scan shift simulation of the stitched database
+# Scan shift simulation through every chain. CI shifts the stitched
+# placement database; make signoff shifts the final routed one, whose chains
+# were ordered again after the clock tree.
+SCAN_DB     ?= $(BUILD)/10_stitch.odb
+SCAN_REPORT ?= $(BUILD)/10_stitch.rpt
 .PHONY: check-scan
 check-scan:
-	@test -f $(BUILD)/10_stitch.odb || { echo "check-scan: $(BUILD)/10_stitch.odb is missing, run make place first"; exit 1; }
-	@BUILD=$(BUILD) scripts/scan_shift.sh
+	@test -f $(SCAN_DB) || { echo "check-scan: $(SCAN_DB) is missing"; exit 1; }
+	@BUILD=$(BUILD) DB=$(SCAN_DB) REPORT=$(SCAN_REPORT) scripts/scan_shift.sh
 
 # Four-state reset simulation of ansd_top from power-up
 .PHONY: check-reset
@@ -150,10 +213,15 @@ check-reset:
 # Cell mix, keep-out, routing layers and fill of the final database
 .PHONY: check-routed
 check-routed:
-	@test -f $(BUILD)/17_final.odb || { echo "check-routed: $(BUILD)/17_final.odb is missing, run make final first"; exit 1; }
-	@ROUTED=$(BUILD)/17_final.odb openroad -no_init -threads $(THREADS) -exit scripts/check_routed.tcl
+	@test -f $(FINAL_DB) || { echo "check-routed: $(FINAL_DB) is missing"; exit 1; }
+	@ROUTED=$(FINAL_DB) openroad -no_init -threads $(THREADS) -exit scripts/check_routed.tcl
+
+# Placed cells by origin: logic, hold buffers, tree, port and repair cells
+.PHONY: cell-report
+cell-report:
+	@DB=$(FINAL_DB) openroad -no_init -threads $(THREADS) -exit scripts/cell_report.tcl
 
 # Skew, insertion delay and macro clock lead at SS, TT and FF
 .PHONY: check-clock
 check-clock:
-	@DB=$(BUILD)/17_final.odb OUT=build/check_clock scripts/check_clock.sh
+	@DB=$(FINAL_DB) OUT=build/check_clock scripts/check_clock.sh

@@ -38,7 +38,12 @@ set_output_delay {*}$shift -min 0 [get_ports scan_out*]
 
 # Functional ports
 # Their registers shift with the chains, so they get the same 30% of the
-# shift period as the scan ports.
+# shift period as the scan ports. The neighbours that drive them, the
+# AXI4-Lite fabric included, shift on the same clock, so an input can
+# change right after the clock edge and holds for no time (minimum delay 0
+# from the mean register arrival). Flops behind a clock gate arrive later
+# than that mean, and the flow repairs their input paths in a shift-mode
+# hold session.
 set inputs [get_ports -filter "direction == input" {aresetn s_axis_* m_axis_tready s_axil_* scan_en}]
 set outputs [get_ports -filter "direction == output" {s_axis_tready m_axis_* s_axil_* irq}]
 set_input_delay {*}$shift -max 3000 $inputs

@@ -1,24 +1,28 @@
-# Hold repair at the fast corner
-# This session loads the fast corner alone. With both corners loaded, the
-# timer gives the generated axil_clk its slow-corner latency at the fast
-# corner too, which shows hold misses of some 250 ps that do not exist.
+# Hold repair on placement parasitics, one corner and mode a session
+# With two corners loaded, the timer gives the generated axil_clk its
+# slow-corner latency at the fast corner too, which shows hold misses of
+# some 250 ps that do not exist.
 
-set corners {FF}
+set corners [list $::env(CORNER)]
 set clock_tree_built 1
 source [file join [file dirname [info script]] open.tcl]
-
-set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
-set_wire_rc -clock -layer M5
+source [file join [file dirname [info script]] routing.tcl]
 estimate_parasitics -placement
 
-repair_timing -hold -hold_margin 8
+set base [file rootname $::env(OUT)]
+set report [open $base.rpt w]
+puts $report "before: hold worst [format %.1f [expr {[sta::worst_slack_cmd min] * 1e12}]] ps, [sta::endpoint_violation_count min] endpoints"
+
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 global_connect
 detailed_placement
 check_placement -verbose
 
 # Reports
-set base [file rootname $::env(OUT)]
-report_worst_slack -min > $base.rpt
+estimate_parasitics -placement
+puts $report "after: hold worst [format %.1f [expr {[sta::worst_slack_cmd min] * 1e12}]] ps, [sta::endpoint_violation_count min] endpoints"
+puts $report "setup worst [format %.1f [expr {[sta::worst_slack_cmd max] * 1e12}]] ps, [sta::endpoint_violation_count max] endpoints"
+close $report
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 1 > $base.paths
 
 save

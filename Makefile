@@ -24,7 +24,7 @@ run = IN=$(BUILD)/$(2).odb OUT=$(BUILD)/$(3).odb SDC=$(SDC) \
       $(STAGE) $(3) "$(BUILD)/$(2).odb flow/$(1).tcl $(SESSION)" $(OPENROAD) flow/$(1).tcl
 
 .PHONY: synth floorplan macros pins keepout taps pdn scan global_place stitch place repair \
-        cts restitch cts_repair hold hold_shift route_global route_hold route final eco gds check-floorplan image clean test model model-check early signoff
+        cts restitch cts_repair hold hold_shift route_global route_hold route_hold_shift route final route_repair gds check-floorplan image clean test model model-check early signoff
 
 # A hold stage: script, input and output stage, SDC, corner and margin in ps
 hold_run = IN=$(BUILD)/$(2).odb OUT=$(BUILD)/$(3).odb SDC=$(4) \
@@ -33,7 +33,7 @@ hold_run = IN=$(BUILD)/$(2).odb OUT=$(BUILD)/$(3).odb SDC=$(4) \
 ROUTE_HOLD_MARGIN := 15
 
 # The routed database that the GDS, the netlist and the own checks take
-FINAL    := 17_final
+FINAL    := 18_route_repair
 FINAL_DB := $(BUILD)/$(FINAL).odb
 
 # Synthesis
@@ -113,29 +113,56 @@ route_global: hold_shift
 route_hold: route_global
 	@$(call hold_run,route_hold,15_route_global,15_route_hold,constraints/func.sdc,FF,$(ROUTE_HOLD_MARGIN))
 
-route: route_hold
-	@$(call run,route,15_route_hold,16_route)
+# and in shift mode, where the AXI4-Lite inputs hold for no time
+route_hold_shift: route_hold
+	@$(call hold_run,route_hold,15_route_hold,15_route_hold_shift,constraints/shift.sdc,FF,10)
+
+route: route_hold_shift
+	@$(call run,route,15_route_hold_shift,16_route)
 
 # Fill and the final views
 final: route
 	@$(call run,final,16_route,17_final)
 
-gds: final
-	@PRODUCT=$(BUILD)/17_final.gds $(STAGE) 17_final_gds "$(BUILD)/17_final.def flow/gds.sh" flow/gds.sh $(BUILD) 17_final
+gds: route_repair
+	@PRODUCT=$(BUILD)/$(FINAL).gds $(STAGE) $(FINAL)_gds "$(BUILD)/$(FINAL).def flow/gds.sh" flow/gds.sh $(BUILD) $(FINAL)
 
-# Repair of the routed database against extracted parasitics. Its detailed
-# route does not converge yet (run route-2), so it is not part of gds.
-eco: final
-	@$(call run,eco,17_final,18_eco)
+# Hold repair at FF on the routed database against extracted parasitics,
+# with a detailed route of the changed nets. Its database is the final one.
+route_repair: final
+	@IN=$(BUILD)/17_final.odb OUT=$(BUILD)/18_route_repair.odb SDC=$(SDC) \
+	  $(STAGE) 18_route_repair "$(BUILD)/17_final.odb flow/route_repair.tcl flow/reroute.tcl flow/routing.tcl $(SESSION)" \
+	  $(OPENROAD) flow/route_repair.tcl
 
-image: final
-	@klayout -zz -r scripts/image.py -rd def_file=$(BUILD)/17_final.def -rd png=$(BUILD)/final.png
+image: route_repair
+	@klayout -zz -r scripts/image.py -rd def_file=$(BUILD)/$(FINAL).def -rd png=$(BUILD)/final.png
+
+# Hand-off views
+# GDS, abstract LEF, netlist, SPEF and Liberty at SS, TT and FF, and the SDC
+# of each mode, one folder per revision. No flow target is a prerequisite,
+# so a missing database stops the target instead of rebuilding the flow.
+VIEWS        ?= build/views
+VIEW_THREADS ?= 4
+BASE_GDS     ?= $(basename $(BASE_DB)).gds
+ECO_DB       ?= $(ECO_BUILD)/io_eco.odb
+ECO_GDS      ?= $(ECO_BUILD)/io_eco.gds
+hand_off = DB=$(1) GDS=$(2) FUNC_SDC=$(3) SHIFT_SDC=$(4) OUT=$(VIEWS)/$(5) THREADS=$(VIEW_THREADS) scripts/views.sh
+
+.PHONY: views views-base views-eco
+
+views: views-base views-eco
+
+views-base:
+	@$(call hand_off,$(BASE_DB),$(BASE_GDS),constraints/func.sdc,constraints/shift.sdc,base)
+
+views-eco:
+	@$(call hand_off,$(ECO_DB),$(ECO_GDS),constraints/eco_func.sdc,constraints/eco_shift.sdc,eco)
 
 # I/O ECO revision
 # The output stream moves to the north edge and both streams get their new
 # budgets, on the base's final routed database, which BASE_DB names.
 ECO_BUILD := build/eco
-BASE_DB   := $(BUILD)/18_route_repair.odb
+BASE_DB   := $(FINAL_DB)
 ECO_SDC   := constraints/eco_func.sdc
 ECO_STAGE := flow/stage.sh $(ECO_BUILD)
 
@@ -157,7 +184,7 @@ check-eco-changes:
 # Whole sign-off of the ECO against its base, then the cell-change check
 signoff-eco: io_eco_gds
 	@status=0; \
-	signoff run signoff/ansd_eco.toml -D base=$(BASE_DB) -j $(THREADS) --out build/signoff/ansd_eco || status=1; \
+	signoff run signoff/ansd_eco.toml -D base=$(BASE_DB) -D eco=$(ECO_BUILD) -j $(THREADS) --out build/signoff/ansd_eco || status=1; \
 	$(MAKE) --no-print-directory check-eco-changes || status=1; \
 	exit $$status
 

@@ -338,13 +338,30 @@ Clock tree
 ----------
 
 The tree is built after placement from ``clk`` with LVT buffers, whose
-delay is sized for M5 wires. The 260 clock gates hang on one subtree and
-each gated branch gets a subtree of its own below its gate. The tree
-builder's latency balancer then adds delay buffers ahead of the free
-registers' subtree, so that they end near the gated ones. It also puts a
-chain of about 17 delay buffers ahead of the AXI4-Lite gate, which would
-clock that domain some 500 ps after the rest, so the flow takes that chain
-out again.
+delay is sized for M5 wires. Leaf clusters are at most 20 um across, which
+keeps the clock pin slew under the 60 ps that sign-off allows at TT. The
+260 clock gates hang on one subtree and each gated branch gets a subtree of
+its own below its gate. The tree builder's latency balancer adds delay
+buffers ahead of the free registers' subtree, so that they end near the
+gated ones. It also puts a chain of about 17 delay buffers ahead of the
+AXI4-Lite gate, which would clock that domain some 500 ps after the rest,
+so the flow takes that chain out again.
+
+Three corrections follow in the same stage, so that every later stage
+starts from a legal tree:
+
+* The builder leaves a few flops of each tree outside every cluster and
+  hangs them on a trunk net of 60 to 110 um. Each is moved to the nearest
+  leaf net of its own tree.
+* A gate whose few flops are spread along a lane (a lane's descriptor or
+  tail registers) gets a leaf net of over 100 um. Every leaf net that spans
+  more than 50 um is split into groups of flops within 20 um, each behind a
+  buffer of its own.
+* Behind the AXI4-Lite gate come two buffer levels, a register group's own
+  gate and two more levels, so that domain would be about 90 ps late. The
+  gate gets its own buffer on an early tree net, chosen by measurement so
+  that the mean arrival of the AXI4-Lite registers matches that of the main
+  registers.
 
 The macros are clocked about 60 ps ahead of the registers, which is the hold
 budget at their inputs. Their clock pins are taken off ``clk`` before the
@@ -354,21 +371,23 @@ gives a lead closest to 60 ps. The early clock costs the path into the
 macro address the same 60 ps, and that path has about 260 ps of slack.
 
 The port budgets count from the mean arrival at the registers, so the SDC
-is read again once the tree exists. Hold is repaired in two sessions, at SS
-and then at FF, each with its corner's libraries alone. With both corners
-loaded, the timer gives ``axil_clk`` its slow-corner latency at the fast
-corner as well and shows hold misses of about 250 ps that do not exist.
+is read again once the tree exists.
 
-Routing leaves some hold misses and slow clock edges (run route-1). A stage
-on the routed database, ``make eco``, is written to mend them with
-extracted parasitics. Flops whose clock pin sees a slew over 50 ps, because
-a long wire separates them from their leaf buffer, get a buffer of their
-own, and hold is repaired again at FF. The AXI4-Lite registers sit behind
-two clock gates and come about 45 ps after the mean of ``clk`` at FF, and
-shift mode times the AXI4-Lite inputs against that mean, so the stage raises
-their hold requirement by the difference. Its detailed route of the changed
-nets does not converge yet (run route-2), so the GDS comes from the stage
-before it.
+Scan chains are stitched by location after global placement, before any
+clock tree exists. Once the tree is built, each chain keeps its flops and
+its last flop but is ordered again by clock leaf: its flops are grouped by
+leaf net, the groups follow the chain's old path in bands of 20 um, and
+inside a band they go from the latest leaf to the earliest, since a shift
+from a later leaf to an earlier one needs no hold buffer.
+
+Hold is repaired one corner and mode at a time, because with two corners
+loaded the timer gives ``axil_clk`` its slow-corner latency at the fast
+corner too. The order is SS with setup, FF in function mode, SS in shift
+mode (where the AXI4-Lite inputs hold for no time from the mean arrival),
+and FF again on the global routes. The last one takes a 15 ps margin. In
+run route-1, global-route parasitics at FF read hold at most 15.7 ps better
+than the extracted wires for 99.9% of the endpoints, and every endpoint that
+failed sign-off read 10.5 ps or less there.
 
 Resets
 ------
@@ -465,6 +484,15 @@ Input stream pins are on the west edge between the rows, output stream pins
 on the upper half of the east edge, and AXI4-Lite, clock, resets, scan and
 ``irq`` on the south edge. Signals route on M2 to M7.
 
+The I/O ECO revision moves the 155 output stream pins, ``m_axis_tready``
+included, to the north edge on M5, between the halo of the north macro row
+and a point 1 um short of the north-east corner. The east edge's order from
+south to north becomes the north edge's order from west to east, so
+``m_axis_tdata[0]`` is the westernmost pin and ``m_axis_tready`` the one
+nearest the corner. We chose this mapping because every pin list then runs
+in increasing coordinate, as on the other edges, and the wires from the port
+registers along the east edge nest around the corner without crossing.
+
 Sizes and margins
 -----------------
 
@@ -476,8 +504,9 @@ the core needs about 28,100 um2, which at 1.5:1 gives a core of
 (28,890 um2) with a margin of four rows around the core. This outline was
 fixed at RTL freeze, so the floorplan no longer follows the synthesized
 area. The planned 50,000 placed cells were an estimate. Scan, the clock
-tree and about 10,000 hold buffers bring the routed design to about 55,000
-cells.
+tree, repair and about 4,200 hold buffers bring the design to about 49,600
+placed cells before detailed routing (run route-3), against 55,380 with the
+10,000 hold buffers of run route-1.
 
 Each lane's macro pair takes 2 x 16.72 um plus a 12 um channel, 45.4 um. The
 north row of three lanes with 2 um gaps is 140 um long from 6 um in, which
@@ -502,7 +531,8 @@ builder keeps up.
 Test
 ----
 
-Full scan uses 16 chains, stitched by placement, with ``scan_en`` shared by
+Full scan uses 16 chains, stitched by placement and ordered again by
+clock leaf once the tree exists, with ``scan_en`` shared by
 the clock gates' test enables. The scan ports are declared in the RTL with
 their outputs tied low, and the scan flip-flops and chains are inserted in
 the flow. No chain mixes the two clock branches, and no chain ends on the

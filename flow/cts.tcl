@@ -27,10 +27,13 @@ puts "macro clock pins taken off: [llength $macro_clock_pins]"
 # LVT buffers, like the flops. Buffers every 60 um keep the slew of the long
 # H-tree branches of the ungated registers in check. With leaf clusters of
 # 40 um, flops at a cluster's far side saw 77 ps of clock slew at TT after
-# extraction (run route-1), against 60, so clusters are kept to 20 um.
+# extraction (run route-1), against 60, so clusters are kept to 20 um. A
+# leaf of 27 flops within 20 um still gave 64 ps (run route-3), so a leaf
+# takes at most 20 flops.
+set leaf_flops 20
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
-  -sink_clustering_enable -sink_clustering_size 24 -sink_clustering_max_diameter 20 \
+  -sink_clustering_enable -sink_clustering_size $leaf_flops -sink_clustering_max_diameter 20 \
   -distance_between_buffers 60 -repair_clock_nets
 
 # Delay chain ahead of the AXI4-Lite gate
@@ -74,8 +77,8 @@ if {[llength $delay_chain] > 0} {
 # Sink clustering leaves a few flops of each tree outside every cluster, and
 # the builder hangs them on the trunk net above, 60 to 110 um long, where
 # their clock pin saw up to 180 ps of slew at TT on placement parasitics
-# (77 ps extracted in run route-1). Each such flop goes to
-# the nearest leaf net of its own tree, which also brings its arrival
+# (77 ps extracted in run route-1). Each such flop goes to the nearest leaf
+# net of its own tree that has room for it, which also brings its arrival
 # nearer to the mean.
 proc is_flop {inst} {
   regexp {^(DFF|SDF)} [[$inst getMaster] getName]
@@ -98,6 +101,7 @@ proc tree_root {net} {
 }
 
 set leaves {}
+set leaf_load {}
 set trunk_flops {}
 foreach net [$block getNets] {
   if {![string match clknet_* [$net getName]]} continue
@@ -115,6 +119,7 @@ foreach net [$block getNets] {
   set root [tree_root $net]
   if {$buffers == 0} {
     dict lappend leaves $root $net
+    dict set leaf_load [$net getName] [llength $flops]
   } else {
     foreach iterm $flops {
       lappend trunk_flops [list $root $iterm]
@@ -130,6 +135,7 @@ foreach entry $trunk_flops {
   set best {}
   set best_distance {}
   foreach net [dict get $leaves $root] {
+    if {[dict get $leaf_load [$net getName]] >= $leaf_flops} continue
     lassign [[[driver_of $net] findITerm Y] getAvgXY] found leaf_x leaf_y
     set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
     if {$best eq {} || $distance < $best_distance} {
@@ -137,8 +143,13 @@ foreach entry $trunk_flops {
       set best_distance $distance
     }
   }
+  if {$best eq {}} {
+    puts "[[$iterm getInst] getName] stays on its trunk net, every leaf below is full"
+    continue
+  }
   $iterm disconnect
   $iterm connect $best
+  dict incr leaf_load [$best getName]
   puts [format "%s from a trunk net to %s, %.1f um away" [[$iterm getInst] getName] [$best getName] \
     [expr {$best_distance / double($dbu)}]]
 }

@@ -153,19 +153,22 @@ dict for {index order} $ordered {
   }
 }
 
+# A chain starts on the net at its old first flop's scan input, which is
+# the scan_in port's buffer, and ends on its old last flop, so the port
+# buffers stay as they are.
+set first_nets {}
+dict for {index flops} $chains {
+  dict set first_nets $index [[[lindex $flops 0] findITerm SI] getNet]
+}
+
 set report [open [file rootname $::env(OUT)].rpt w]
 set chain_file [open [file rootname $::env(OUT)].chains w]
 dict for {index order} $ordered {
-  set net [[$block findBTerm "scan_in\[$index\]"] getNet]
+  set net [dict get $first_nets $index]
   foreach inst $order {
     [$inst findITerm SI] connect $net
     set net [[$inst findITerm QN] getNet]
     puts $chain_file "$index [$inst getName]"
-  }
-  set scan_out [$block findBTerm "scan_out\[$index\]"]
-  if {[$scan_out getNet] ne $net} {
-    $scan_out disconnect
-    $scan_out connect $net
   }
   puts $report "chain $index [dict get $kinds $index] [llength $order] flops"
 }

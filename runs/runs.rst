@@ -6,7 +6,8 @@ is the worst setup slack at SS with ideal clocks and placement parasitics
 and hold the worst hold slack at SS. For routed runs both come from the
 whole sign-off run, over every mode and corner. Times are in ps. Area is
 standard-cell area without taps, in um2. Overflow is global routing's, and
-DRC counts the router's violations and the deck's judged markers.
+DRC counts the router's violations and the deck's judged markers. Hold
+buffers are those in the database at the stage reached.
 ``signoff.csv`` holds the figures of the last recorded sign-off run.
 
 .. list-table::
@@ -21,6 +22,7 @@ DRC counts the router's violations and the deck's judged markers.
      - Overflow
      - DRC
      - Cells
+     - Hold buffers
      - Area
      - Record
    * - place-1
@@ -32,6 +34,7 @@ DRC counts the router's violations and the deck's judged markers.
      - not run
      - not run
      - 42,560
+     - none
      - 7,019
      - place-1.rst
    * - place-2
@@ -43,6 +46,7 @@ DRC counts the router's violations and the deck's judged markers.
      - not run
      - not run
      - 42,448
+     - none
      - 7,006
      - place-2.rst
    * - route-1
@@ -54,6 +58,7 @@ DRC counts the router's violations and the deck's judged markers.
      - 0
      - 0
      - 55,380
+     - 9,979
      - 8,317
      - route-1.rst
    * - route-2
@@ -65,5 +70,18 @@ DRC counts the router's violations and the deck's judged markers.
      - not measured
      - 517,316 at 30% of the first pass
      - not measured
+     - 9,979 and 4,263 more
      - not measured
      - route-2.rst
+   * - route-3
+     - 68cdcdf
+     - routed-database repair (18_route_repair) and whole sign-off of 17_final
+     - +74.8
+     - 0
+     - -7.2
+     - 0
+     - 0
+     - 49,621
+     - 4,163
+     - not measured
+     - route-3.rst

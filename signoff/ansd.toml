@@ -6,8 +6,8 @@ patience = 4
 
 [files]
 synth = "build/flow/1_synth.v"
-odb = "build/flow/17_final.odb"
-gds = "build/flow/17_final.gds"
+odb = "build/flow/18_route_repair.odb"
+gds = "build/flow/18_route_repair.gds"
 
 [[mode]]
 name = "func"

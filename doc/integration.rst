@@ -1,0 +1,295 @@
+Amesburyite-ANSD integration notes
+==================================
+
+Amesburyite-ANSD is a flat hard macro of 208.17 x 138.78 um in ASAP7 with
+13 SRAM macros, and the SoC places two of them. It runs on one clock,
+``clk`` at 850 MHz. Compressed data comes in on a 128-bit AXI4-Stream on
+the west edge and decoded bytes leave on a 128-bit AXI4-Stream, and the
+AXI4-Lite port, clock, resets and scan sit on the south edge. The ports and
+registers are described in the interface description, and the operation in
+the specification.
+
+The block comes in two revisions. The base revision has the output stream
+on the east edge. The I/O ECO revision is made on the routed base and moves
+the output stream to the north edge with longer stream budgets. Its clock
+tree, macros, keep-out, power grid and outline are those of the base.
+
+Every figure below names the run it comes from. So far that is run route-1,
+the first routed run of the base revision, and its figures will be renewed
+on the final databases of both revisions. Figures that no run has measured
+yet are marked as to be measured.
+
+Hand-off views
+--------------
+
+``make views`` builds the views of both revisions into
+``build/views/base`` and ``build/views/eco``. ``make views-base`` and
+``make views-eco`` build one of them.
+
+========================  ======================================================
+File                      Content
+========================  ======================================================
+``ansd_top.gds``          the layout, in which the memory macros are empty cells
+                          because the ASAP7 memories have no layout
+``ansd_top.lef``          abstract: outline, pins, M1 to M7 covered with the
+                          keep-out left open on M1 to M4
+``ansd_top.v``            netlist, without fill and tap cells
+``ansd_top.SS.lib``       Liberty timing model of function mode at SS, and the
+                          same for TT and FF
+``ansd_top.SS.spef``      parasitics extracted from the routed wires, and the
+                          same for TT and FF
+``ansd_top.func.sdc``     the sign-off constraints of function mode, with every
+                          reference resolved to a port or a leaf pin, in ps and
+                          fF
+``ansd_top.shift.sdc``    the same for shift mode
+``ansd_top.pins``         each pin's direction, layer, edge and position
+========================  ======================================================
+
+The ASAP7 platform has one set of extraction rules, so the three SPEF files
+hold the same wires and differ only in their date line. Only the models and
+the cell libraries differ between corners.
+
+Before the views are accepted, each corner's model is compared port by port
+with the timer on the same layout at a load of 10 fF, and the build stops
+if any arc is more than 1 ps off. The written constraints, abstract and
+models are then read back into OpenROAD. On the database of run route-1,
+the arcs matched within 0.02 ps, and the read-back function-mode
+constraints gave the sign-off slacks at TT (setup +342.8 ps, hold
+-12.3 ps). On that database one revision took about 2.5 minutes on 4
+threads, and both took 5 minutes 18 seconds.
+
+Timing models
+~~~~~~~~~~~~~
+
+The models are written from the function mode's clock and case analysis
+alone, with ``scan_en`` held at 0. They carry no derate, no clock
+uncertainty and no driving cell, so the SoC applies its own. Every arc
+counts from the rising edge at the ``clk`` pin, and ``clk`` also carries
+the block's clock tree as minimum and maximum clock tree paths.
+
+The AXI4-Lite registers launch and capture only at every second ``clk``
+edge, the one that ends a cycle in which ``s_axil_aclken`` is high. A
+Liberty model cannot say so, so the arcs of the AXI4-Lite ports also count
+from ``clk``. At the top level these ports (every ``s_axil_*`` port except
+``s_axil_aclken``, and ``irq``) must therefore be timed with a multicycle
+of two ``clk`` cycles for setup and one for hold, which is what the
+generated clock ``axil_clk`` in the block's own SDC does.
+
+Each clock-to-output arc holds the latest arrival only. The earliest change
+at an output comes sooner, by up to the spread below, so a hold check at the
+top on the model is optimistic by that much. Hold at the top should be
+signed off on the netlist and SPEF, or keep that margin.
+
+======  ===================  ===================  ==================  ========
+Corner  Clock tree path min  Clock tree path max  Output spread       Run
+======  ===================  ===================  ==================  ========
+SS      278.3 ps             440.4 ps             37.2 ps             route-1
+TT      211.4 ps             327.2 ps             22.6 ps             route-1
+FF      173.3 ps             263.7 ps             16.7 ps             route-1
+======  ===================  ===================  ==================  ========
+
+The 41 ports without an arc are those that no logic reads or drives:
+address bits 1 and 0 of both AXI4-Lite address channels, ``s_axil_wdata``
+bits 31 to 2, ``s_axil_wstrb`` bits 3 to 1, and the ``s_axil_bresp`` and
+``s_axil_rresp`` outputs, which are tied to 0. ``scan_en`` has no arc in
+function mode either.
+
+Pins
+----
+
+Signal pins are 24 nm wide and reach 0.4 um into the block from its edge.
+Each edge lists its ports in the order given, with the first one nearest
+the south or west end of the edge.
+
+Base revision (run route-1):
+
+=====  =====  ==================================================  ===============
+Edge   Layer  Ports, in order                                     Span
+=====  =====  ==================================================  ===============
+West   M4     ``s_axis_tdata[0]`` to ``[127]``,                   y 45.276 to
+              ``s_axis_tvalid``, ``s_axis_tlast``,                93.468 um
+              ``s_axis_tready`` (131 pins)
+East   M4     ``m_axis_tdata[0]`` to ``[127]``,                   y 69.612 to
+              ``m_axis_tkeep[0]`` to ``[15]``,                    137.580 um
+              ``m_axis_tdest[0]`` to ``[7]``,
+              ``m_axis_tlast``, ``m_axis_tvalid``,
+              ``m_axis_tready`` (155 pins)
+South  M5     ``scan_in[0]`` to ``[15]``, ``scan_en``,            x 2.172 to
+              ``aresetn``, ``clk``, ``s_axil_aclken``,            47.820 um
+              ``s_axil_aresetn``, the AXI4-Lite write address,
+              write data, write response, read address and read
+              data channels, ``irq``, ``scan_out[0]`` to
+              ``[15]`` (144 pins)
+=====  =====  ==================================================  ===============
+
+I/O ECO revision: the 155 output stream pins leave the east edge, which then
+has no pins, and go to the north edge on M5 in the same order from west to
+east. So ``m_axis_tdata[0]`` is the westernmost pin and ``m_axis_tready``
+the one nearest the north-east corner. They lie between the halo of the
+north macro row (x 148.32 um) and 1 um short of the corner (x 207.17 um).
+Their exact positions are to be measured on the ECO database. The west and
+south edges and the supply pins are unchanged.
+
+Port budgets
+------------
+
+A budget is the time that the SoC may use outside the block, counted from
+the mean arrival of the clock at the block's registers. An input must arrive
+at its pin at most that long after the edge, and an output must be valid
+that long before the next edge. Every minimum budget is 0 ps, so an input
+may change from the edge on and an output changes only after the edge.
+Times are in ps.
+
+=============================================  ==============  ==========  ==========
+Ports                                          Clock           Base        ECO
+=============================================  ==============  ==========  ==========
+``s_axis_tdata``, ``s_axis_tvalid``,           ``clk``         in 470      in 588
+``s_axis_tlast``
+``s_axis_tready``                              ``clk``         out 470     out 470
+``m_axis_tdata``, ``m_axis_tkeep``,            ``clk``         out 470     out 647
+``m_axis_tdest``, ``m_axis_tlast``,
+``m_axis_tvalid``
+``m_axis_tready``                              ``clk``         in 470      in 470
+``s_axil_aclken``, ``aresetn``                 ``clk``         in 470      in 470
+``scan_en``, ``scan_in``, ``scan_out``         ``clk``         470 each    470 each
+(function mode)
+AXI4-Lite inputs, ``s_axil_aresetn``           ``axil_clk``    in 1060     in 1060
+AXI4-Lite outputs, ``irq``                     ``axil_clk``    out 1060    out 1060
+every port in shift mode                       ``clk``, 10 ns  3000 each   3000 each
+=============================================  ==============  ==========  ==========
+
+The ready signals keep 470 ps in the ECO revision. ``m_axis_tready``,
+``s_axil_bready`` and ``s_axil_rready`` select their output register's load
+in the same cycle, so their paths stay inside these budgets.
+
+Clocks
+------
+
+``clk`` runs at 850 MHz (1176 ps) and enters on the south edge. The budgets
+count from the mean arrival at the registers, so the SoC must clock the
+block's neighbours at that time. This is the insertion delay that its own
+tree has to match, 390.5 ps after the edge at the pin at SS in run route-1.
+
+==========  ==========================  =======  ==========================  ============  ========
+Corner      ``clk`` registers,          Skew     AXI4-Lite registers,        Macro lead    Run
+            min, mean, max                       min, mean, max
+==========  ==========================  =======  ==========================  ============  ========
+SS          339.6, 390.5, 476.7 ps      137.1    459.9, 471.0, 476.7 ps      41.3 to 76.7  route-1
+TT          254.9, 293.4, 352.6 ps      97.7     342.2, 348.8, 352.6 ps      32.5 to 56.7  route-1
+FF          207.8, 238.8, 283.1 ps      75.3     276.2, 280.3, 283.1 ps      26.6 to 45.9  route-1
+==========  ==========================  =======  ==========================  ============  ========
+
+These are the late rising arrivals of ``make check-clock`` with the
+sign-off derates on extracted parasitics, over 11,384 registers. The macro
+lead is how far the memory macros' clock comes ahead of the register mean.
+The tree has been reworked since run route-1, so every figure in this table
+is to be renewed on the final base database, and the ECO revision's are to
+be measured.
+
+AXI4-Lite clock
+~~~~~~~~~~~~~~~
+
+The SoC's AXI4-Lite clock runs at 425 MHz, ``clk`` divided by two and
+synchronous to it. The block does not take that clock. Instead the SoC's
+clock controller drives ``s_axil_aclken`` high in each ``clk`` cycle that
+ends on a rising edge of the AXI4-Lite clock, so it alternates every cycle.
+An ordinary register captures it, and the block gates its own AXI4-Lite
+clock from it. AXI4-Lite inputs are sampled, and outputs change, only at
+those edges. Every path between the two clock domains is timed inside the
+block, and none needs a synchroniser.
+
+The capture register of ``s_axil_aclken`` has no reset, so the enable must
+alternate from power-up on and through both resets. The RTL asserts the
+alternation.
+
+Resets
+------
+
+Both resets are active low and synchronous, and each is distributed through
+a two-stage register pipeline in its own domain.
+
+====================  ==========  ======================================  ==============
+Reset                 Domain      Minimum length                          Budget
+====================  ==========  ======================================  ==============
+``aresetn``           ``clk``     8 ``clk`` cycles                        in 470 ps
+``s_axil_aresetn``    AXI4-Lite   4 AXI4-Lite cycles (8 ``clk`` cycles)   in 1060 ps
+====================  ==========  ======================================  ==============
+
+``s_axil_aresetn`` is sampled only on AXI4-Lite edges and must be held
+through at least four of them. A main reset alone ends every transfer on
+both streams and keeps the configuration, and AXI4-Lite accesses go on
+during it. An AXI4-Lite reset alone leaves the decode running. What each
+reset clears is given in the specification, section Resets.
+
+Scan
+----
+
+Scan uses 16 chains of scan flip-flops. Chain ``i`` runs from
+``scan_in[i]`` to ``scan_out[i]``. ``scan_en`` high opens every clock gate,
+and all flops then shift on ``clk`` at 10 ns. In function mode ``scan_en``
+must be held at 0. The scan flip-flop has an inverting output, so a chain
+with an odd number of flops inverts its data.
+
+=======  ================  ==============  ==========  ========
+Chain    Domain            Flops           Inverts     Run
+=======  ================  ==============  ==========  ========
+0        AXI4-Lite         72              no          route-1
+8, 15    ``clk``           755 each        yes         route-1
+others   ``clk``           754 each        no          route-1
+=======  ================  ==============  ==========  ========
+
+No chain ends on the first stage of a reset pipeline, and no chain mixes the
+two clock branches. The chains are now ordered again by clock leaf after
+the tree is built, which keeps each chain's flops, so the lengths stand,
+but they are to be confirmed on the final database.
+
+Keep-out
+--------
+
+A 20 x 20 um site is kept free for the die's process and thermal monitor,
+at x 128.78 to 148.78 um and y 59.39 to 79.39 um in block coordinates. It
+lies on the horizontal centre line, a third of the width in from the east
+edge. The block places no cell there and has no shape on M1 to M4 inside it,
+and its power grid has no rail, strap or via below M5 there. The block's own
+M5 to M7 straps and signal wires do pass over the site. The abstract LEF
+leaves M1 to M4 open over the site and covers M5 to M7. The keep-out is the
+same in both revisions.
+
+Power
+-----
+
+``VDD`` and ``VSS`` are pins on the block's vertical M7 straps, 0.544 um
+wide in pairs at a pitch of 10.8 um over the whole block, from y 1.071 to
+137.709 um, and the SoC's grid connects to them from above. Below M7 the grid has M6
+straps of 0.288 um and M5 straps of 0.12 um, both at a 5.4 um pitch, and
+M1 and M2 rails along the rows. Each memory macro has M4 supply bars, joined
+by M5 straps at a 2.7 um pitch over the macro.
+
+The specification allows a static drop of 3% on each rail, from the SoC's
+supply to the cells. The block's own share, measured by sign-off, was
+0.53% (3.7 mV) in run route-1, with 70.8 mW of workload power
+at TT, of which 62.4 mW is the macros' estimated power. That leaves 2.47%,
+about 17 mV at the 0.7 V of TT, for the SoC's grid, bumps and package down
+to the block's M7 pins. The ECO revision's drop is to be measured.
+
+Memory macro views
+------------------
+
+The 13 memory macros (``fakeram_256x64`` and ``fakeram7_256x32``) have a
+typical timing view only, which every corner reads. Sign-off derates their
+delays by 10% each way, so every path through a macro inside the block is
+an estimate, and so is their power. No arc of the Liberty models passes
+through a macro. On the database of run route-1 at TT, no input reaches a
+macro pin and no macro drives an output, so the macros enter the models
+only through their clock pins on the tree. The typical view also gives the
+load of those pins in the SS and FF models.
+
+To be measured
+--------------
+
+The base revision's figures are to be renewed on its final database once
+the routed-database repair stage is in the flow: the clock latency, the
+model figures, the chain lengths and the drop. The ECO revision still needs
+its north pin positions, clock latency, drop and views. Liberty models of
+shift mode are not written, and shift timing at the top has to use the
+netlist and SPEF.

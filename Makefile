@@ -168,9 +168,9 @@ ECO_STAGE := flow/stage.sh $(ECO_BUILD)
 
 .PHONY: io_eco io_eco_gds check-eco-changes signoff-eco
 
-io_eco:
+io_eco: route_repair
 	@IN=$(BASE_DB) OUT=$(ECO_BUILD)/io_eco.odb SDC=$(ECO_SDC) $(ECO_STAGE) io_eco \
-	  "$(BASE_DB) flow/io_eco.tcl $(wildcard flow/reroute.tcl) flow/open.tcl flow/settings.tcl $(ECO_SDC) constraints/func.sdc" \
+	  "$(BASE_DB) flow/io_eco.tcl flow/reroute.tcl flow/routing.tcl flow/open.tcl flow/settings.tcl $(ECO_SDC) constraints/func.sdc" \
 	  $(OPENROAD) flow/io_eco.tcl
 
 io_eco_gds: io_eco
@@ -211,8 +211,8 @@ early: place
 check-floorplan: place
 	@FLOORPLAN=$(BUILD)/2_floorplan.odb PLACED=$(BUILD)/10_stitch.odb $(OPENROAD) scripts/check_floorplan.tcl
 
-# Whole sign-off from the GDS, then the own checks. Every check runs, and
-# the target fails if any of them fails.
+# Whole sign-off of both revisions from their GDS, then the own checks.
+# Every check runs, and the target fails if any of them fails.
 signoff: gds
 	@status=0; \
 	signoff run signoff/ansd.toml -j $(THREADS) --out build/signoff/ansd || status=1; \
@@ -220,6 +220,7 @@ signoff: gds
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	$(MAKE) --no-print-directory check-scan SCAN_DB=$(FINAL_DB) SCAN_REPORT=$(BUILD)/12_restitch.rpt || status=1; \
+	$(MAKE) --no-print-directory signoff-eco || status=1; \
 	exit $$status
 
 # Scan shift simulation through every chain. CI shifts the stitched

@@ -387,7 +387,16 @@ mode (where the AXI4-Lite inputs hold for no time from the mean arrival),
 and FF again on the global routes. The last one takes a 15 ps margin. In
 run route-1, global-route parasitics at FF read hold at most 15.7 ps better
 than the extracted wires for 99.9% of the endpoints, and every endpoint that
-failed sign-off read 10.5 ps or less there.
+failed sign-off read 10.5 ps or less there. Shift mode gets one more
+session at FF on the global routes.
+
+A stage on the routed database (``18_route_repair``) extracts the wires,
+repairs any hold miss left at FF with a 3 ps margin while the tree is held,
+and routes the changed nets again. Its database is the one that the GDS,
+the netlist and the checks take. When nothing needs repair it keeps the
+routed wires. Otherwise it routes every signal net again on the repaired
+placement, because this router's detailed route over kept wires does not
+converge on this block (runs route-2 and eco-trial-1).
 
 Resets
 ------

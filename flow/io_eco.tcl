@@ -248,15 +248,7 @@ report_checks -path_delay max -from $stream_inputs -group_path_count 5 \
   -format full_clock_expanded -fields {slew cap input_pins fanout} -digits 1 >> $base.paths
 
 # Routing round
-# The routing round reroutes the nets in touched. Without it the stage ends
-# here, with the placed database saved and a failure, so that nothing takes
-# the unrouted database for the routed one.
-set reroute [file join [file dirname [info script]] reroute.tcl]
-if {![file exists $reroute]} {
-  save
-  error "no routing round ($reroute): placed database saved unrouted as $::env(OUT)"
-}
-source $reroute
+source [file join [file dirname [info script]] reroute.tcl]
 
 # Fill and views
 filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R

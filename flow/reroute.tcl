@@ -1,71 +1,46 @@
-# Routing round for the nets in touched, on a routed database
+# Routing round on a routed database, after the caller's changes
 # The caller has removed the fillers, made its changes, legalized the new
 # cells and collected the nets to route again in touched (name to dbNet).
+#
+# On this block, a detailed route over kept wires does not converge: with
+# the guides of every net still in the database the router routes every net
+# again over its own old wires, and its first pass ended with 1,470,794
+# violations and 511 nets whose kept wires no longer met their pins (run
+# eco-trial-1, and run route-2 showed the same jump). So every signal wire is
+# routed again from a fresh global route, on the placement that the caller
+# leaves. This costs a full detailed route, about 90 minutes on 8 threads.
 
 set reroute_report [file rootname $::env(OUT)]
-
-proc destroy_wires {nets} {
-  foreach net $nets {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-  }
-}
-
-# Nothing changed, so the routed wires stand as they are.
 set attempts 0
 set violations 0
+
+# Nothing changed, so the routed wires stand as they are.
 if {[dict size $touched] == 0} {
   puts "nets routed again: 0"
   return
 }
 
-# Global route
-# The global router leaves every net that still has its wires as it is,
-# guides included, and routes only the nets without wires. So this full
-# run does the same work as an incremental one, and it needs no bracket
-# opened before the caller's changes.
-destroy_wires [dict values $touched]
-global_route -congestion_report_file $reroute_report.congestion
-puts "nets routed again: [dict size $touched]"
-
-# Detailed route
-# The router keeps the wires of every other net through its first three
-# passes, but it still visits the whole die, so a round costs about one
-# first pass of a full route however small the change. A pin whose
-# neighbour is new can lose its access points, and the router then stops
-# with DRT-1231 on a net that was not touched. Those nets lose their wires
-# too and the round starts again.
-while 1 {
-  incr attempts
-  utl::teeStringBegin
-  set failed [catch {detailed_route -output_drc $reroute_report.drc -droute_end_iter 64 -verbose 1} message]
-  set route_log [utl::teeStringEnd]
-  if {!$failed} break
-
-  set stranded {}
-  foreach {line pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $route_log] {
-    set iterm [$block findITerm $pin]
-    if {$iterm eq "NULL"} {
-      set iterm [$block findITerm [string map {\\ {}} $pin]]
-    }
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-      error "detailed route: no net found for pin $pin of DRT-1231"
-    }
-    dict set stranded [[$iterm getNet] getName] [$iterm getNet]
+set destroyed 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr destroyed
   }
-  if {[dict size $stranded] == 0 || $attempts == 3} {
-    error "detailed route failed on attempt $attempts: $message"
-  }
-  puts "DRT-1231 on [dict size $stranded] nets, routing them again: [dict keys $stranded]"
-  set touched [dict merge $touched $stranded]
-  destroy_wires [dict values $stranded]
-  global_route -congestion_report_file $reroute_report.congestion
+  $net clearGuides
 }
+puts "nets changed: [dict size $touched], signal wires removed: $destroyed"
+
+source [file join [file dirname [info script]] routing.tcl]
+pin_access
+global_route -congestion_iterations 100 -congestion_report_file $reroute_report.congestion -verbose
+
+incr attempts
+detailed_route -output_drc $reroute_report.drc -droute_end_iter 64 -verbose 1
 
 set violations [drt::detailed_route_num_drvs]
-puts "detailed route: $violations violations after $attempts attempts"
+puts "detailed route: $violations violations"
 if {$violations != 0} {
   error "detailed route left $violations violations, see $reroute_report.drc"
 }

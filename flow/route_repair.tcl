@@ -73,8 +73,14 @@ foreach net [$block getNets] {
 # The nets that repair splits are timed as wires of zero length, which
 # errs on the safe side for hold. A repair of more than 2% of the cells
 # stops the stage, since misses of that size belong to the stages before
-# routing.
-repair_timing -hold -hold_margin 3 -max_buffer_percent 2
+# routing. Any repair costs a route of every signal net (see reroute.tcl),
+# and the margin guards against the coupling that such a route changes, so
+# the stage repairs only when an endpoint misses. Route-4 had none, and its
+# worst hold at FF of +2.5 ps would otherwise have cost 90 minutes of
+# routing for one buffer.
+if {[sta::endpoint_violation_count min] > 0} {
+  repair_timing -hold -hold_margin 3 -max_buffer_percent 2
+}
 foreach object $kept {
   $object setDoNotTouch 0
 }
@@ -131,6 +137,19 @@ foreach inst [$block getInsts] {
 }
 puts $report "cells added $added, resized $resized, moved $moved"
 puts $report "nets routed again [dict size $touched]"
+
+# Nothing to repair
+# The input's database and views are the stage's. They are copied, not
+# written again, because the extraction above reorders the wires in memory
+# and write_def then dropped 13 M2 patches that the GDS needs (run route-4).
+if {[dict size $touched] == 0} {
+  close $report
+  set input [file rootname $::env(IN)]
+  file copy -force $input.def $base.def
+  file copy -force $input.v $base.v
+  file copy -force $::env(IN) $::env(OUT)
+  exit
+}
 flush $report
 
 source [file join [file dirname [info script]] reroute.tcl]
@@ -142,6 +161,11 @@ filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FI
 global_connect
 check_placement -verbose
 
+# Views, written before the extraction reorders the wires
+write_def $base.def
+write_verilog $base.v
+save
+
 # Reports from the new wires
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $base.spef
@@ -150,9 +174,3 @@ puts $report [hold_summary "after"]
 puts $report [format "setup worst at FF %.1f ps" [expr {[sta::worst_slack_cmd max] * 1e12}]]
 close $report
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 1 > $base.paths
-
-# Views
-write_def $base.def
-write_verilog $base.v
-
-save

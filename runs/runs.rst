@@ -83,5 +83,29 @@ buffers are those in the database at the stage reached.
      - 0
      - 49,621
      - 4,163
-     - not measured
+     - not recorded
      - route-3.rst
+   * - eco-trial-1
+     - c89e200
+     - I/O ECO on the route-3 base, stopped after the first detailed-route pass
+     - not measured
+     - not measured
+     - not measured
+     - 0
+     - 1,470,794 after the first pass
+     - not measured
+     - not measured
+     - not measured
+     - eco-trial-1.rst
+   * - route-4
+     - caa2405
+     - GDS and whole sign-off (18_route_repair)
+     - +104.5
+     - 0
+     - -12.1
+     - 0
+     - 0
+     - 49,649
+     - 4,200
+     - 7,904
+     - route-4.rst

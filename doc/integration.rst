@@ -14,10 +14,9 @@ on the east edge. The I/O ECO revision is made on the routed base and moves
 the output stream to the north edge with longer stream budgets. Its clock
 tree, macros, keep-out, power grid and outline are those of the base.
 
-Every figure below names the run it comes from. So far that is run route-1,
-the first routed run of the base revision, and its figures will be renewed
-on the final databases of both revisions. Figures that no run has measured
-yet are marked as to be measured.
+Every figure below names the run it comes from. The base revision's come
+from run route-4, its final database. Figures that no run has measured yet,
+among them every figure of the ECO revision, are marked as to be measured.
 
 Hand-off views
 --------------
@@ -55,8 +54,8 @@ if any arc is more than 1 ps off. The written constraints, abstract and
 models are then read back into OpenROAD. On the database of run route-1,
 the arcs matched within 0.02 ps, and the read-back function-mode
 constraints gave the sign-off slacks at TT (setup +342.8 ps, hold
--12.3 ps). On that database one revision took about 2.5 minutes on 4
-threads, and both took 5 minutes 18 seconds.
+-12.3 ps). The base revision's views of run route-4 took 192 seconds on 4
+threads and passed the same checks.
 
 Timing models
 ~~~~~~~~~~~~~
@@ -83,9 +82,9 @@ signed off on the netlist and SPEF, or keep that margin.
 ======  ===================  ===================  ==================  ========
 Corner  Clock tree path min  Clock tree path max  Output spread       Run
 ======  ===================  ===================  ==================  ========
-SS      278.3 ps             440.4 ps             37.2 ps             route-1
-TT      211.4 ps             327.2 ps             22.6 ps             route-1
-FF      173.3 ps             263.7 ps             16.7 ps             route-1
+SS      288.9 ps             413.2 ps             37.3 ps             route-4
+TT      221.4 ps             319.4 ps             22.6 ps             route-4
+FF      182.5 ps             265.8 ps             17.8 ps             route-4
 ======  ===================  ===================  ==================  ========
 
 The 41 ports without an arc are those that no logic reads or drives:
@@ -101,7 +100,7 @@ Signal pins are 24 nm wide and reach 0.4 um into the block from its edge.
 Each edge lists its ports in the order given, with the first one nearest
 the south or west end of the edge.
 
-Base revision (run route-1):
+Base revision (run route-4):
 
 =====  =====  ==================================================  ===============
 Edge   Layer  Ports, in order                                     Span
@@ -168,23 +167,22 @@ Clocks
 ``clk`` runs at 850 MHz (1176 ps) and enters on the south edge. The budgets
 count from the mean arrival at the registers, so the SoC must clock the
 block's neighbours at that time. This is the insertion delay that its own
-tree has to match, 390.5 ps after the edge at the pin at SS in run route-1.
+tree has to match, 398.4 ps after the edge at the pin at SS in run route-4.
 
 ==========  ==========================  =======  ==========================  ============  ========
 Corner      ``clk`` registers,          Skew     AXI4-Lite registers,        Macro lead    Run
             min, mean, max                       min, mean, max
 ==========  ==========================  =======  ==========================  ============  ========
-SS          339.6, 390.5, 476.7 ps      137.1    459.9, 471.0, 476.7 ps      41.3 to 76.7  route-1
-TT          254.9, 293.4, 352.6 ps      97.7     342.2, 348.8, 352.6 ps      32.5 to 56.7  route-1
-FF          207.8, 238.8, 283.1 ps      75.3     276.2, 280.3, 283.1 ps      26.6 to 45.9  route-1
+SS          336.3, 398.4, 449.3 ps      112.9    391.3, 401.5, 408.6 ps      30.1 to 72.4  route-4
+TT          251.3, 300.8, 345.1 ps      93.9     294.1, 300.3, 305.1 ps      24.3 to 52.8  route-4
+FF          203.8, 245.4, 285.8 ps      82.1     239.3, 243.4, 246.7 ps      21.4 to 42.1  route-4
 ==========  ==========================  =======  ==========================  ============  ========
 
 These are the late rising arrivals of ``make check-clock`` with the
 sign-off derates on extracted parasitics, over 11,384 registers. The macro
 lead is how far the memory macros' clock comes ahead of the register mean.
-The tree has been reworked since run route-1, so every figure in this table
-is to be renewed on the final base database, and the ECO revision's are to
-be measured.
+The ECO revision keeps the tree, but its figures are to be measured on its
+own database, since its routing round routes the clock nets again.
 
 AXI4-Lite clock
 ~~~~~~~~~~~~~~~
@@ -233,15 +231,15 @@ with an odd number of flops inverts its data.
 =======  ================  ==============  ==========  ========
 Chain    Domain            Flops           Inverts     Run
 =======  ================  ==============  ==========  ========
-0        AXI4-Lite         72              no          route-1
-8, 15    ``clk``           755 each        yes         route-1
-others   ``clk``           754 each        no          route-1
+0        AXI4-Lite         72              no          route-4
+8, 15    ``clk``           755 each        yes         route-4
+others   ``clk``           754 each        no          route-4
 =======  ================  ==============  ==========  ========
 
 No chain ends on the first stage of a reset pipeline, and no chain mixes the
-two clock branches. The chains are now ordered again by clock leaf after
-the tree is built, which keeps each chain's flops, so the lengths stand,
-but they are to be confirmed on the final database.
+two clock branches. The chains are ordered again by clock leaf after the
+tree is built, which keeps each chain's flops and its last flop. The scan
+shift simulation passed on the final netlist of run route-4.
 
 Keep-out
 --------
@@ -267,8 +265,8 @@ by M5 straps at a 2.7 um pitch over the macro.
 
 The specification allows a static drop of 3% on each rail, from the SoC's
 supply to the cells. The block's own share, measured by sign-off, was
-0.53% (3.7 mV) in run route-1, with 70.8 mW of workload power
-at TT, of which 62.4 mW is the macros' estimated power. That leaves 2.47%,
+0.54% (3.8 mV) in run route-4, with 71.0 mW of workload power
+at TT, of which 62.4 mW is the macros' estimated power. That leaves 2.46%,
 about 17 mV at the 0.7 V of TT, for the SoC's grid, bumps and package down
 to the block's M7 pins. The ECO revision's drop is to be measured.
 
@@ -287,9 +285,7 @@ load of those pins in the SS and FF models.
 To be measured
 --------------
 
-The base revision's figures are to be renewed on its final database once
-the routed-database repair stage is in the flow: the clock latency, the
-model figures, the chain lengths and the drop. The ECO revision still needs
-its north pin positions, clock latency, drop and views. Liberty models of
+The ECO revision still needs its north pin positions, clock latency, drop
+and views. Liberty models of
 shift mode are not written, and shift timing at the top has to use the
 netlist and SPEF.

@@ -109,3 +109,15 @@ buffers are those in the database at the stage reached.
      - 4,200
      - 7,904
      - route-4.rst
+   * - eco-1
+     - caa2405
+     - I/O ECO routed, GDS and whole sign-off (io_eco)
+     - +79.2
+     - 0
+     - -19.0
+     - 0
+     - 0
+     - 49,699
+     - 4,200
+     - not recorded
+     - eco-1.rst

@@ -72,8 +72,9 @@ the same as the project's script.
 The hold misses are those of the base. The ``scan_in[6]`` path to chain 6's
 first flop grew from -12.1 to -19.0 ps at SS, since the ECO routed every
 net again, and the AXI4-Lite inputs miss in shift mode at FF as in the
-base. The ECO's pending rows and its ``runs/signoff.csv`` rows were added
-after this run.
+base. With the ECO's rows added to ``signoff/pending``, a second whole run
+with ``--record`` ended ``SIGNOFF OPEN ansd_eco (not signed off): 28 passed;
+open: slack`` and wrote the ECO's figures to ``runs/signoff.csv``.
 
 .. image:: img/eco-1.png
    :width: 480

@@ -127,12 +127,15 @@ final: route
 gds: route_repair
 	@PRODUCT=$(BUILD)/$(FINAL).gds $(STAGE) $(FINAL)_gds "$(BUILD)/$(FINAL).def flow/gds.sh" flow/gds.sh $(BUILD) $(FINAL)
 
-# Hold repair at FF on the routed database against extracted parasitics,
-# with a detailed route of the changed nets. Its database is the final one.
+# Hold repair on the routed database against extracted parasitics, at every
+# corner in both modes, and after any repair a route of every signal wire. Its
+# database is the final one.
+ROUTE_REPAIR := flow/route_repair.sh flow/route_repair.tcl flow/route_repair_route.tcl flow/extract.tcl \
+                flow/extract_session.tcl flow/icg_liberty.py flow/reroute.tcl flow/routing.tcl flow/open.tcl flow/settings.tcl
+
 route_repair: final
-	@IN=$(BUILD)/17_final.odb OUT=$(BUILD)/18_route_repair.odb SDC=$(SDC) \
-	  $(STAGE) 18_route_repair "$(BUILD)/17_final.odb flow/route_repair.tcl flow/reroute.tcl flow/routing.tcl $(SESSION)" \
-	  $(OPENROAD) flow/route_repair.tcl
+	@$(STAGE) 18_route_repair "$(BUILD)/17_final.odb $(ROUTE_REPAIR) constraints/func.sdc constraints/shift.sdc" \
+	  flow/route_repair.sh $(BUILD)/17_final.odb $(BUILD)/18_route_repair.odb constraints/func.sdc constraints/shift.sdc
 
 image: route_repair
 	@klayout -zz -r scripts/image.py -rd def_file=$(BUILD)/$(FINAL).def -rd png=$(BUILD)/final.png
@@ -166,12 +169,17 @@ BASE_DB   := $(FINAL_DB)
 ECO_SDC   := constraints/eco_func.sdc
 ECO_STAGE := flow/stage.sh $(ECO_BUILD)
 
-.PHONY: io_eco io_eco_gds check-eco-changes signoff-eco
+.PHONY: io_eco_pins io_eco io_eco_gds check-eco-changes signoff-eco
 
-io_eco: route_repair
-	@IN=$(BASE_DB) OUT=$(ECO_BUILD)/io_eco.odb SDC=$(ECO_SDC) $(ECO_STAGE) io_eco \
+io_eco_pins: route_repair
+	@IN=$(BASE_DB) OUT=$(ECO_BUILD)/io_eco_pins.odb SDC=$(ECO_SDC) $(ECO_STAGE) io_eco_pins \
 	  "$(BASE_DB) flow/io_eco.tcl flow/reroute.tcl flow/routing.tcl flow/open.tcl flow/settings.tcl $(ECO_SDC) constraints/func.sdc" \
 	  $(OPENROAD) flow/io_eco.tcl
+
+# Hold repair of the ECO's routed database, as in the base's route_repair
+io_eco: io_eco_pins
+	@$(ECO_STAGE) io_eco "$(ECO_BUILD)/io_eco_pins.odb $(ROUTE_REPAIR) constraints/eco_func.sdc constraints/eco_shift.sdc constraints/func.sdc constraints/shift.sdc" \
+	  flow/route_repair.sh $(ECO_BUILD)/io_eco_pins.odb $(ECO_BUILD)/io_eco.odb constraints/eco_func.sdc constraints/eco_shift.sdc
 
 io_eco_gds: io_eco
 	@PRODUCT=$(ECO_BUILD)/io_eco.gds $(ECO_STAGE) io_eco_gds "$(ECO_BUILD)/io_eco.def flow/gds.sh" \

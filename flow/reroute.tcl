@@ -6,9 +6,12 @@
 # the guides of every net still in the database the router routes every net
 # again over its own old wires, and its first pass ended with 1,470,794
 # violations and 511 nets whose kept wires no longer met their pins (run
-# eco-trial-1, and run route-2 showed the same jump). So every signal wire is
-# routed again from a fresh global route, on the placement that the caller
-# leaves. This costs a full detailed route, about 90 minutes on 8 threads.
+# eco-trial-1, and run route-2 showed the same jump). Later trials (run
+# route-5) kept the wires of the unchanged nets with and without their
+# guides: 1,270 violations stayed through the second pass. So every signal
+# wire is routed again from a fresh global route, on the placement that the
+# caller leaves. This costs a full detailed route, about 95 minutes on 8
+# threads.
 
 set reroute_report [file rootname $::env(OUT)]
 set attempts 0

@@ -1,34 +1,81 @@
-# Hold repair at FF on the routed database, against extracted parasitics
-# This session loads the fast corner alone. With two corners loaded, the
-# generated axil_clk gets the slow corner's latency at FF as well.
+# Hold repair on the routed database, one corner and mode a session
+#
+# The session reads the database and the SPEF that flow/route_repair.sh
+# extracted from it in a session of its own (see flow/extract.tcl). An
+# extraction changes the order of the wires in memory, so a database
+# written after one carried wires that the detailed router then read as
+# some 570,000 violations (trials on run route-4). Only the timer reads
+# the parasitics here, and the routing round reads a database that no
+# extraction has touched.
+#
+# The new nets have no parasitics until they are routed, which errs on the
+# safe side for hold.
+#
+# Environment: IN, OUT, SDC, CORNER, SPEF, LIBERTY_DIR, HOLD_MARGIN,
+# TOUCHED (a file to which the names of the nets to route again are
+# appended), and LABEL.
 
-set corners {FF}
+# Session
+# Set up here rather than by open.tcl, for two reasons.
+# - The sequential libraries are the run-time copies of flow/icg_liberty.py
+#   in LIBERTY_DIR. With the kit's own, the timer passes no clock through a
+#   clock gate whose test enable is held at 1, so in shift mode every
+#   register behind a gate went untimed in the flow, while sign-off timed
+#   them and found the misses of run route-4.
+# - The SDC is read after the SPEF. Its port budgets count from the mean
+#   clock arrival, which sdc.tcl finds with the parasitics loaded when the
+#   SDC is read; read before the SPEF, it chose another reference register,
+#   and hold on scan_in[6] at SS read -2.3 ps here against sign-off's -12.1
+#   (route-4). The SPEF is read once more after the SDC, since the loads
+#   that the SDC sets on the outputs are timed wrongly until it is
+#   (sdc.tcl's notes).
+# One corner is loaded: with two, the generated axil_clk gets the slow
+# corner's latency at the fast corner too.
+set platform $::env(FLOW_HOME)/platforms/asap7
+set lib_dir $platform/lib/NLDM
+source $platform/liberty_suppressions.tcl
+source [file join [file dirname [info script]] settings.tcl]
+set corner $::env(CORNER)
+foreach vt {LVT RVT SLVT} {
+  read_liberty $lib_dir/asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz
+  read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz
+  read_liberty $lib_dir/asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib.gz
+  read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib.gz
+  set seq $::env(LIBERTY_DIR)/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+  if {![file exists $seq]} {
+    error "clock gate library $seq is missing"
+  }
+  read_liberty $seq
+}
+read_liberty $lib_dir/$table_macro.lib
+read_liberty $lib_dir/$counts_macro.lib
+read_db $::env(IN)
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+source $platform/setRC.tcl
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+proc save {} {
+  write_db $::env(OUT)
+}
 set clock_tree_built 1
-source [file join [file dirname [info script]] open.tcl]
 source [file join [file dirname [info script]] routing.tcl]
+read_spef $::env(SPEF)
+read_sdc $::env(SDC)
+read_spef $::env(SPEF)
 
 set base [file rootname $::env(OUT)]
-
-proc hold_summary {label} {
-  format "%s: hold worst %.1f ps, %d endpoints below zero" $label \
-    [expr {[sta::worst_slack_cmd min] * 1e12}] [sta::endpoint_violation_count min]
-}
-
-# Parasitics of the routed wires
-define_process_corner -ext_model_index 0 FF
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $base.spef
-read_spef $base.spef
 set report [open $base.rpt w]
-puts $report [hold_summary "before"]
+proc summary {label} {
+  format "%s %s: hold worst %.1f ps, %d endpoints below zero; setup worst %.1f ps" \
+    $::env(LABEL) $label [expr {[sta::worst_slack_cmd min] * 1e12}] \
+    [sta::endpoint_violation_count min] [expr {[sta::worst_slack_cmd max] * 1e12}]
+}
+puts $report [summary before]
 
-# Placement before the changes
 set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
 }
-
-remove_fillers
 
 # Clock tree frozen
 # The tree's nets carry the CLOCK signal type. They and the cells that drive
@@ -68,39 +115,42 @@ foreach net [$block getNets] {
 }
 
 # Hold
-# The timer reads the same extraction as sign-off here. The margin covers
-# the neighbours of the rerouted nets, whose coupling changes after repair.
-# The nets that repair splits are timed as wires of zero length, which
-# errs on the safe side for hold. A repair of more than 2% of the cells
-# stops the stage, since misses of that size belong to the stages before
-# routing. Any repair costs a route of every signal net (see reroute.tcl),
-# and the margin guards against the coupling that such a route changes, so
-# the stage repairs only when an endpoint misses. Route-4 had none, and its
-# worst hold at FF of +2.5 ps would otherwise have cost 90 minutes of
-# routing for one buffer.
-if {[sta::endpoint_violation_count min] > 0} {
-  repair_timing -hold -hold_margin 3 -max_buffer_percent 2
+# Any repair costs a route of every signal wire (flow/reroute.tcl), which
+# moves hold by several picoseconds: on scan_in[6], -12.1 ps became -19.0
+# after the ECO's route (run eco-1). So the session repairs every endpoint
+# below the margin, and only when one is; a stage whose sessions all find
+# the margin met copies its input. A repair of more than 1% of the cells
+# stops, since misses of that size belong to the stages before routing.
+# repair_timing -hold does not take an endpoint below zero setup slack.
+set margin [expr {$::env(HOLD_MARGIN) * 1e-12}]
+set repaired 0
+if {[sta::worst_slack_cmd min] < $margin} {
+  remove_fillers
+  repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 1
+  set repaired 1
 }
 foreach object $kept {
   $object setDoNotTouch 0
 }
 
 # Legal placement of the new and resized cells only
-set frozen {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [$inst getPlacementStatus] eq "PLACED" &&
-      [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
-    $inst setPlacementStatus LOCKED
-    lappend frozen $inst
+if {$repaired} {
+  set frozen {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [$inst getPlacementStatus] eq "PLACED" &&
+        [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend frozen $inst
+    }
   }
+  detailed_placement
+  foreach inst $frozen {
+    $inst setPlacementStatus PLACED
+  }
+  global_connect
+  check_placement -verbose
 }
-detailed_placement
-foreach inst $frozen {
-  $inst setPlacementStatus PLACED
-}
-global_connect
-check_placement -verbose
 
 if {[clock_drivers] ne $tree} {
   error "repair changed the clock tree"
@@ -131,46 +181,19 @@ foreach inst [$block getInsts] {
       if {[$net getSigType] eq "CLOCK"} {
         error "[$inst getName] changed on clock net [$net getName]"
       }
-      dict set touched [$net getName] $net
+      dict set touched [$net getName] 1
     }
   }
 }
-puts $report "cells added $added, resized $resized, moved $moved"
-puts $report "nets routed again [dict size $touched]"
-
-# Nothing to repair
-# The input's database and views are the stage's. They are copied, not
-# written again, because the extraction above reorders the wires in memory
-# and write_def then dropped 13 M2 patches that the GDS needs (run route-4).
-if {[dict size $touched] == 0} {
-  close $report
-  set input [file rootname $::env(IN)]
-  file copy -force $input.def $base.def
-  file copy -force $input.v $base.v
-  file copy -force $::env(IN) $::env(OUT)
-  exit
-}
-flush $report
-
-source [file join [file dirname [info script]] reroute.tcl]
-puts $report "detailed route: $attempts attempts, [dict size $touched] nets routed again, $violations violations"
-
-# Fill
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
-  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
-global_connect
-check_placement -verbose
-
-# Views, written before the extraction reorders the wires
-write_def $base.def
-write_verilog $base.v
-save
-
-# Reports from the new wires
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $base.spef
-read_spef $base.spef
-puts $report [hold_summary "after"]
-puts $report [format "setup worst at FF %.1f ps" [expr {[sta::worst_slack_cmd max] * 1e12}]]
+puts $report "$::env(LABEL): cells added $added, resized $resized, moved $moved; nets to route again [dict size $touched]"
+puts $report [summary after]
 close $report
+
+set output [open $::env(TOUCHED) a]
+foreach name [dict keys $touched] {
+  puts $output $name
+}
+close $output
+
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 1 > $base.paths
+save

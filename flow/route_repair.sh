@@ -1,0 +1,61 @@
+#!/bin/sh
+# Hold repair on the routed database, at every corner in both modes
+# Usage: flow/route_repair.sh IN OUT FUNC_SDC SHIFT_SDC
+#
+# Each mode and corner gets a session of its own (flow/route_repair.tcl),
+# on parasitics extracted from the database as it then stands, in a session
+# that writes no database (flow/extract_session.tcl). A session repairs
+# when an endpoint is below the margin. The routing round (flow/route_repair_route.tcl)
+# then routes the changed nets and fills, or copies the input when nothing
+# changed. The margin is HOLD_MARGIN ps, 10 unless set.
+set -eu
+in=$1
+out=$2
+func_sdc=$3
+shift_sdc=$4
+here=$(dirname "$0")
+base=${out%.odb}
+openroad="openroad -no_init -threads ${THREADS:-8} -exit"
+margin=${HOLD_MARGIN:-10}
+
+# Sequential libraries whose clock gates pass the clock with a constant
+# enable (flow/icg_liberty.py)
+liberty=$(dirname "$out")/liberty
+mkdir -p "$liberty"
+for vt in LVT RVT SLVT; do
+  for corner in SS TT FF; do
+    name=asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+    python3 "$here/icg_liberty.py" "$FLOW_HOME/platforms/asap7/lib/NLDM/$name" "$liberty/$name"
+  done
+done
+
+touched=$base.touched
+: > "$touched"
+: > "$base.rpt"
+current=$in
+spef=
+lines=-1
+for mode in func shift; do
+  if [ $mode = func ]; then sdc=$func_sdc; else sdc=$shift_sdc; fi
+  for corner in SS TT FF; do
+    # A new extraction only when the last session changed the database
+    count=$(wc -l < "$touched")
+    if [ "$count" != "$lines" ]; then
+      spef=${base}_${mode}_${corner}.spef
+      echo "== extraction of $current"
+      IN=$current SPEF=$spef $openroad "$here/extract_session.tcl"
+      lines=$count
+    fi
+    next=${base}_${mode}_${corner}.odb
+    echo "== hold, $mode mode at $corner"
+    IN=$current OUT=$next SDC=$sdc CORNER=$corner SPEF=$spef HOLD_MARGIN=$margin \
+      LIBERTY_DIR=$liberty TOUCHED=$touched LABEL="$mode $corner" $openroad "$here/route_repair.tcl"
+    cat "${next%.odb}.rpt" >> "$base.rpt"
+    current=$next
+  done
+done
+
+sort -u -o "$touched" "$touched"
+echo "== routing round, $(wc -l < "$touched") nets"
+IN=$current START=$in SDC=$func_sdc TOUCHED=$touched OUT=$out $openroad "$here/route_repair_route.tcl"
+rm -f ${base}_func_*.odb ${base}_shift_*.odb

@@ -14,9 +14,17 @@ on the east edge. The I/O ECO revision is made on the routed base and moves
 the output stream to the north edge with longer stream budgets. Its clock
 tree, macros, keep-out, power grid and outline are those of the base.
 
-Every figure below names the run it comes from. The base revision's come
-from run route-4, its final database. Figures that no run has measured yet,
-among them every figure of the ECO revision, are marked as to be measured.
+Every figure below names the run it comes from. Most of the base
+revision's come from run route-4. The signed-off base database is that of
+run route-5, which is route-4's with 72 more hold buffers and every signal
+wire routed again; the tree, the macros and the pins are the same. On
+route-5, sign-off measured a clock latency of 368.5 ps, a register skew of
+109.4 ps, a port skew of 50.3 ps and a static drop of 0.54% (3.76 mV), and
+the own clock check a register skew of 119.5 ps at SS with insertion delays
+of 335 to 454 ps. The views, clock paths and tables below are route-4's and
+are to be written again from route-5. Figures that no run has measured
+yet, among them every figure of the ECO revision, are marked as to be
+measured.
 
 Hand-off views
 --------------

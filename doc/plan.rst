@@ -390,13 +390,34 @@ than the extracted wires for 99.9% of the endpoints, and every endpoint that
 failed sign-off read 10.5 ps or less there. Shift mode gets one more
 session at FF on the global routes.
 
-A stage on the routed database (``18_route_repair``) extracts the wires,
-repairs any hold miss left at FF with a 3 ps margin while the tree is held,
-and routes the changed nets again. Its database is the one that the GDS,
-the netlist and the checks take. When nothing needs repair it keeps the
-routed wires. Otherwise it routes every signal net again on the repaired
-placement, because this router's detailed route over kept wires does not
-converge on this block (runs route-2 and eco-trial-1).
+A stage on the routed database (``18_route_repair``) closes the last hold
+misses against the same parasitics and constraints as sign-off. Each mode
+and corner gets a session of its own on wires extracted with the
+platform's via resistances, in a session that writes no database. Each
+session reads the SDC after the SPEF, so that the port budgets count from
+the mean arrival with the wires loaded, and reads sequential libraries in
+which the clock gates pass the clock when their test enable is held at 1.
+A session repairs every endpoint below a 10 ps margin while the tree is
+held, and only when one is. When no session repairs, the stage keeps the
+routed wires. Otherwise it routes every signal wire again on the repaired
+placement, with the old guides of the unchanged nets and new guides for
+the changed ones, because this router's detailed route over kept wires
+does not converge on this block (runs route-2, eco-trial-1 and the trials
+of run route-5). Its database is the one that the GDS, the netlist and the
+checks take.
+
+Three faults of the sessions before routing came to light on the way (run
+route-5). They are not yet corrected there, since that needs a new route:
+
+* The timer of the flow passed no clock through a clock gate whose test
+  enable is held at 1, so the shift-mode sessions (``14_hold_shift`` and
+  ``15_route_hold_shift``) timed no register behind a gate. Sign-off times
+  them, and found the shift-mode misses of runs route-1 to route-4.
+* Every hold session read the SDC before the parasitics, so the reference
+  register of the port budgets was chosen without wires. At SS the
+  ``scan_in[6]`` path then read 10 ps better than at sign-off.
+* The chain order puts the latest leaf of the first band next to the
+  ``scan_in`` port (``scan_in[6]``, run route-4).
 
 Resets
 ------

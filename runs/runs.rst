@@ -109,6 +109,18 @@ buffers are those in the database at the stage reached.
      - 4,200
      - 7,904
      - route-4.rst
+   * - route-5
+     - bb1ee85
+     - GDS and whole sign-off (18_route_repair, on route-4's 17_final)
+     - +85.2
+     - 0
+     - +4.3
+     - 0
+     - 0
+     - 49,721
+     - 4,272
+     - 7,909
+     - route-5.rst
    * - eco-1
      - caa2405
      - I/O ECO routed, GDS and whole sign-off (io_eco)

@@ -220,14 +220,20 @@ check-floorplan: place
 	@FLOORPLAN=$(BUILD)/2_floorplan.odb PLACED=$(BUILD)/10_stitch.odb $(OPENROAD) scripts/check_floorplan.tcl
 
 # Whole sign-off of both revisions from their GDS, then the own checks.
-# Every check runs, and the target fails if any of them fails.
+# Every check runs, and the target fails if any of them fails. The ECO
+# revision is built while the base revision is signed off, with the base's
+# sign-off on fewer jobs so that the two together keep within the cores.
+SIGNOFF_JOBS ?= 6
 signoff: gds
-	@status=0; \
-	signoff run signoff/ansd.toml -j $(THREADS) --out build/signoff/ansd || status=1; \
+	@status=0; mkdir -p build; \
+	$(MAKE) --no-print-directory io_eco_gds >build/io_eco_gds.log 2>&1 & eco=$$!; \
+	signoff run signoff/ansd.toml -j $(SIGNOFF_JOBS) --out build/signoff/ansd || status=1; \
 	for check in check-floorplan check-reset check-routed check-clock cell-report; do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	$(MAKE) --no-print-directory check-scan SCAN_DB=$(FINAL_DB) SCAN_REPORT=$(BUILD)/12_restitch.rpt || status=1; \
+	wait $$eco || { tail -n 30 build/io_eco_gds.log; echo "signoff: the ECO revision's build failed, see build/io_eco_gds.log"; status=1; }; \
+	cat build/io_eco_gds.log; \
 	$(MAKE) --no-print-directory signoff-eco || status=1; \
 	exit $$status
 

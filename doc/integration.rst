@@ -14,17 +14,9 @@ on the east edge. The I/O ECO revision is made on the routed base and moves
 the output stream to the north edge with longer stream budgets. Its clock
 tree, macros, keep-out, power grid and outline are those of the base.
 
-Every figure below names the run it comes from. Most of the base
-revision's come from run route-4. The signed-off base database is that of
-run route-5, which is route-4's with 72 more hold buffers and every signal
-wire routed again; the tree, the macros and the pins are the same. On
-route-5, sign-off measured a clock latency of 368.5 ps, a register skew of
-109.4 ps, a port skew of 50.3 ps and a static drop of 0.54% (3.76 mV), and
-the own clock check a register skew of 119.5 ps at SS with insertion delays
-of 335 to 454 ps. The views, clock paths and tables below are route-4's and
-are to be written again from route-5. Figures that no run has measured
-yet, among them every figure of the ECO revision, are marked as to be
-measured.
+Every figure below names the run it comes from. The base revision's come
+from run route-5, whose database is the signed-off one. Figures that no
+run has measured yet are marked as to be measured.
 
 Hand-off views
 --------------
@@ -62,8 +54,10 @@ if any arc is more than 1 ps off. The written constraints, abstract and
 models are then read back into OpenROAD. On the database of run route-1,
 the arcs matched within 0.02 ps, and the read-back function-mode
 constraints gave the sign-off slacks at TT (setup +342.8 ps, hold
--12.3 ps). The base revision's views of run route-4 took 192 seconds on 4
-threads and passed the same checks.
+-12.3 ps). The base revision's views of run route-5 took 178 seconds on 4
+threads and passed the same checks; the read-back function-mode
+constraints gave setup +309.7 ps and hold +12.2 ps at TT, the sign-off
+slacks of that run.
 
 Timing models
 ~~~~~~~~~~~~~
@@ -90,9 +84,9 @@ signed off on the netlist and SPEF, or keep that margin.
 ======  ===================  ===================  ==================  ========
 Corner  Clock tree path min  Clock tree path max  Output spread       Run
 ======  ===================  ===================  ==================  ========
-SS      288.9 ps             413.2 ps             37.3 ps             route-4
-TT      221.4 ps             319.4 ps             22.6 ps             route-4
-FF      182.5 ps             265.8 ps             17.8 ps             route-4
+SS      285.8 ps             419.3 ps             35.7 ps             route-5
+TT      218.7 ps             324.2 ps             22.7 ps             route-5
+FF      180.2 ps             269.2 ps             17.7 ps             route-5
 ======  ===================  ===================  ==================  ========
 
 The 41 ports without an arc are those that no logic reads or drives:
@@ -108,7 +102,7 @@ Signal pins are 24 nm wide and reach 0.4 um into the block from its edge.
 Each edge lists its ports in the order given, with the first one nearest
 the south or west end of the edge.
 
-Base revision (run route-4):
+Base revision (run route-5):
 
 =====  =====  ==================================================  ===============
 Edge   Layer  Ports, in order                                     Span
@@ -175,15 +169,15 @@ Clocks
 ``clk`` runs at 850 MHz (1176 ps) and enters on the south edge. The budgets
 count from the mean arrival at the registers, so the SoC must clock the
 block's neighbours at that time. This is the insertion delay that its own
-tree has to match, 398.4 ps after the edge at the pin at SS in run route-4.
+tree has to match, 396.1 ps after the edge at the pin at SS in run route-5.
 
 ==========  ==========================  =======  ==========================  ============  ========
 Corner      ``clk`` registers,          Skew     AXI4-Lite registers,        Macro lead    Run
             min, mean, max                       min, mean, max
 ==========  ==========================  =======  ==========================  ============  ========
-SS          336.3, 398.4, 449.3 ps      112.9    391.3, 401.5, 408.6 ps      30.1 to 72.4  route-4
-TT          251.3, 300.8, 345.1 ps      93.9     294.1, 300.3, 305.1 ps      24.3 to 52.8  route-4
-FF          203.8, 245.4, 285.8 ps      82.1     239.3, 243.4, 246.7 ps      21.4 to 42.1  route-4
+SS          334.7, 396.1, 454.2 ps      119.5    386.7, 396.4, 404.1 ps      34.5 to 74.7  route-5
+TT          250.3, 299.1, 349.3 ps      99.0     290.5, 296.2, 301.4 ps      28.2 to 54.7  route-5
+FF          203.1, 244.2, 288.9 ps      85.8     236.3, 239.7, 243.4 ps      25.0 to 43.8  route-5
 ==========  ==========================  =======  ==========================  ============  ========
 
 These are the late rising arrivals of ``make check-clock`` with the
@@ -239,15 +233,15 @@ with an odd number of flops inverts its data.
 =======  ================  ==============  ==========  ========
 Chain    Domain            Flops           Inverts     Run
 =======  ================  ==============  ==========  ========
-0        AXI4-Lite         72              no          route-4
-8, 15    ``clk``           755 each        yes         route-4
-others   ``clk``           754 each        no          route-4
+0        AXI4-Lite         72              no          route-5
+8, 15    ``clk``           755 each        yes         route-5
+others   ``clk``           754 each        no          route-5
 =======  ================  ==============  ==========  ========
 
 No chain ends on the first stage of a reset pipeline, and no chain mixes the
 two clock branches. The chains are ordered again by clock leaf after the
 tree is built, which keeps each chain's flops and its last flop. The scan
-shift simulation passed on the final netlist of run route-4.
+shift simulation passed on the final netlist of run route-5.
 
 Keep-out
 --------
@@ -273,7 +267,7 @@ by M5 straps at a 2.7 um pitch over the macro.
 
 The specification allows a static drop of 3% on each rail, from the SoC's
 supply to the cells. The block's own share, measured by sign-off, was
-0.54% (3.8 mV) in run route-4, with 71.0 mW of workload power
+0.54% (3.76 mV) in run route-5, with 70.9 mW of workload power
 at TT, of which 62.4 mW is the macros' estimated power. That leaves 2.46%,
 about 17 mV at the 0.7 V of TT, for the SoC's grid, bumps and package down
 to the block's M7 pins. The ECO revision's drop is to be measured.

@@ -4,8 +4,10 @@
 #
 # Each mode and corner gets a session of its own (flow/route_repair.tcl),
 # on parasitics extracted from the database as it then stands, in a session
-# that writes no database (flow/extract_session.tcl). A session repairs
-# when an endpoint is below the margin. The routing round (flow/route_repair_route.tcl)
+# that writes no database (flow/extract_session.tcl). A check pass first
+# times every mode and corner on the input; when no hold slack is below
+# zero the input is copied. Otherwise each session repairs when an endpoint
+# is below the margin, and the routing round (flow/route_repair_route.tcl)
 # then routes the changed nets and fills, or copies the input when nothing
 # changed. The margin is HOLD_MARGIN ps, 10 unless set.
 set -eu
@@ -32,9 +34,49 @@ done
 touched=$base.touched
 : > "$touched"
 : > "$base.rpt"
+
+# Check pass
+# Every mode and corner is timed on one extraction of the input. When no
+# endpoint is below zero there, the input is the stage's database as it
+# stands: a repair would cost a route of every signal wire, which moves
+# hold by several picoseconds in either direction. Otherwise the repair
+# sessions below run, from the same extraction.
+check_spef=${base}_check.spef
+echo "== extraction of $in"
+IN=$in SPEF=$check_spef $openroad "$here/extract_session.tcl"
+misses=0
+for mode in func shift; do
+  if [ $mode = func ]; then sdc=$func_sdc; else sdc=$shift_sdc; fi
+  for corner in SS TT FF; do
+    worst_file=${base}_check_${mode}_${corner}.worst
+    rm -f "$worst_file"
+    echo "== check, $mode mode at $corner"
+    IN=$in OUT=${base}_check_${mode}_${corner}.odb SDC=$sdc CORNER=$corner SPEF=$check_spef \
+      HOLD_MARGIN=$margin LIBERTY_DIR=$liberty TOUCHED=/dev/null LABEL="check $mode $corner" \
+      CHECK_ONLY=1 WORST_FILE=$worst_file $openroad "$here/route_repair.tcl"
+    cat "${base}_check_${mode}_${corner}.rpt" >> "$base.rpt"
+    worst=$(cat "$worst_file")
+    case $worst in
+      ''|*[!0-9.-]*) echo "route_repair: $worst_file holds '$worst', not a slack" >&2; exit 1 ;;
+    esac
+    if awk -v w="$worst" 'BEGIN { exit !(w < 0) }'; then
+      misses=1
+    fi
+  done
+done
+
+if [ $misses = 0 ]; then
+  echo "== no hold slack below zero in any mode or corner: the input is kept"
+  echo "check: no hold slack below zero; no repair, the input is kept" >> "$base.rpt"
+  IN=$in START=$in SDC=$func_sdc TOUCHED=$touched OUT=$out $openroad "$here/route_repair_route.tcl"
+  rm -f ${base}_check_*.odb
+  exit 0
+fi
+
+# Repair sessions
 current=$in
-spef=
-lines=-1
+spef=$check_spef
+lines=0
 for mode in func shift; do
   if [ $mode = func ]; then sdc=$func_sdc; else sdc=$shift_sdc; fi
   for corner in SS TT FF; do

@@ -13,7 +13,7 @@
 #
 # Environment: IN, OUT, SDC, CORNER, SPEF, LIBERTY_DIR, HOLD_MARGIN,
 # TOUCHED (a file to which the names of the nets to route again are
-# appended), and LABEL.
+# appended), and LABEL; for the check pass, CHECK_ONLY and WORST_FILE.
 
 # Session
 # Set up here rather than by open.tcl, for two reasons.
@@ -71,6 +71,20 @@ proc summary {label} {
     [sta::endpoint_violation_count min] [expr {[sta::worst_slack_cmd max] * 1e12}]
 }
 puts $report [summary before]
+
+# Check pass (CHECK_ONLY set): the worst hold slack in ps goes to
+# WORST_FILE, and the session ends without a repair or a database.
+if {[info exists ::env(CHECK_ONLY)]} {
+  close $report
+  set worst [sta::worst_slack_cmd min]
+  if {![string is double -strict $worst] || $worst > 1e-6} {
+    error "no hold path timed: worst slack $worst"
+  }
+  set output [open $::env(WORST_FILE) w]
+  puts $output [format %.3f [expr {$worst * 1e12}]]
+  close $output
+  exit
+}
 
 set before {}
 foreach inst [$block getInsts] {

@@ -15,8 +15,8 @@ the output stream to the north edge with longer stream budgets. Its clock
 tree, macros, keep-out, power grid and outline are those of the base.
 
 Every figure below names the run it comes from. The base revision's come
-from run route-5, whose database is the signed-off one. Figures that no
-run has measured yet are marked as to be measured.
+from run route-5 and the I/O ECO revision's from run eco-2, whose databases
+are the signed-off ones.
 
 Hand-off views
 --------------
@@ -57,7 +57,9 @@ constraints gave the sign-off slacks at TT (setup +342.8 ps, hold
 -12.3 ps). The base revision's views of run route-5 took 178 seconds on 4
 threads and passed the same checks; the read-back function-mode
 constraints gave setup +309.7 ps and hold +12.2 ps at TT, the sign-off
-slacks of that run.
+slacks of that run. The ECO revision's views of run eco-2 took 188 seconds
+and passed them too, with setup +310.0 ps and hold +13.9 ps at TT, again
+sign-off's.
 
 Timing models
 ~~~~~~~~~~~~~
@@ -87,7 +89,13 @@ Corner  Clock tree path min  Clock tree path max  Output spread       Run
 SS      285.8 ps             419.3 ps             35.7 ps             route-5
 TT      218.7 ps             324.2 ps             22.7 ps             route-5
 FF      180.2 ps             269.2 ps             17.7 ps             route-5
+SS      278.8 ps             410.4 ps             39.0 ps             eco-2
+TT      212.0 ps             316.5 ps             23.8 ps             eco-2
+FF      173.9 ps             262.3 ps             17.7 ps             eco-2
 ======  ===================  ===================  ==================  ========
+
+Rows of run route-5 are the base revision's, rows of run eco-2 the ECO
+revision's.
 
 The 41 ports without an arc are those that no logic reads or drives:
 address bits 1 and 0 of both AXI4-Lite address channels, ``s_axil_wdata``
@@ -128,8 +136,9 @@ has no pins, and go to the north edge on M5 in the same order from west to
 east. So ``m_axis_tdata[0]`` is the westernmost pin and ``m_axis_tready``
 the one nearest the north-east corner. They lie between the halo of the
 north macro row (x 148.32 um) and 1 um short of the corner (x 207.17 um).
-In run eco-1 they lie from x 148.320 to 207.170 um, 0.380 um apart. The west and
-south edges and the supply pins are unchanged.
+They are placed 0.380 um apart and snapped to the M5 tracks; in run eco-2
+they lie from x 148.524 to 206.988 um. The west and south edges and the
+supply pins are unchanged.
 
 Port budgets
 ------------
@@ -169,7 +178,8 @@ Clocks
 ``clk`` runs at 850 MHz (1176 ps) and enters on the south edge. The budgets
 count from the mean arrival at the registers, so the SoC must clock the
 block's neighbours at that time. This is the insertion delay that its own
-tree has to match, 396.1 ps after the edge at the pin at SS in run route-5.
+tree has to match: at SS, 396.1 ps after the edge at the pin in the base
+revision (run route-5) and 390.6 ps in the ECO revision (run eco-2).
 
 ==========  ==========================  =======  ==========================  ============  ========
 Corner      ``clk`` registers,          Skew     AXI4-Lite registers,        Macro lead    Run
@@ -178,13 +188,18 @@ Corner      ``clk`` registers,          Skew     AXI4-Lite registers,        Mac
 SS          334.7, 396.1, 454.2 ps      119.5    386.7, 396.4, 404.1 ps      34.5 to 74.7  route-5
 TT          250.3, 299.1, 349.3 ps      99.0     290.5, 296.2, 301.4 ps      28.2 to 54.7  route-5
 FF          203.1, 244.2, 288.9 ps      85.8     236.3, 239.7, 243.4 ps      25.0 to 43.8  route-5
+SS          336.9, 390.6, 444.9 ps      108.0    382.6, 392.1, 399.5 ps      33.1 to 76.7  eco-2
+TT          252.5, 293.5, 341.3 ps      88.7     286.1, 291.6, 296.5 ps      27.0 to 56.4  eco-2
+FF          205.1, 238.8, 281.6 ps      76.5     231.9, 235.3, 238.8 ps      23.9 to 45.3  eco-2
 ==========  ==========================  =======  ==========================  ============  ========
 
 These are the late rising arrivals of ``make check-clock`` with the
 sign-off derates on extracted parasitics, over 11,384 registers. The macro
 lead is how far the memory macros' clock comes ahead of the register mean.
-The ECO revision keeps the tree, but its figures are to be measured on its
-own database, since its routing round routes the clock nets again.
+The ECO revision keeps the tree's cells and placement, but its routing
+round routes the clock nets again, so its arrivals are its own (run
+eco-2): the register mean at SS is 5.5 ps earlier than the base's and the
+skew 11.5 ps smaller.
 
 AXI4-Lite clock
 ~~~~~~~~~~~~~~~
@@ -241,7 +256,7 @@ others   ``clk``           754 each        no          route-5
 No chain ends on the first stage of a reset pipeline, and no chain mixes the
 two clock branches. The chains are ordered again by clock leaf after the
 tree is built, which keeps each chain's flops and its last flop. The scan
-shift simulation passed on the final netlist of run route-5.
+shift simulation passed on the final netlists of runs route-5 and eco-2.
 
 Keep-out
 --------
@@ -270,7 +285,8 @@ supply to the cells. The block's own share, measured by sign-off, was
 0.54% (3.76 mV) in run route-5, with 70.9 mW of workload power
 at TT, of which 62.4 mW is the macros' estimated power. That leaves 2.46%,
 about 17 mV at the 0.7 V of TT, for the SoC's grid, bumps and package down
-to the block's M7 pins. The ECO revision's drop is to be measured.
+to the block's M7 pins. The ECO revision's drop was 0.54% (3.77 mV) in run
+eco-2, with 71.0 mW of workload power.
 
 Memory macro views
 ------------------
@@ -284,10 +300,8 @@ macro pin and no macro drives an output, so the macros enter the models
 only through their clock pins on the tree. The typical view also gives the
 load of those pins in the SS and FF models.
 
-To be measured
---------------
+Not provided
+------------
 
-The ECO revision's clock latency and views are still to be measured. Its
-static drop in run eco-1 was 0.54% (3.8 mV), the same as the base's. Liberty models of
-shift mode are not written, and shift timing at the top has to use the
-netlist and SPEF.
+Liberty models of shift mode are not written, and shift timing at the top
+has to use the netlist and SPEF.

@@ -397,14 +397,18 @@ platform's via resistances, in a session that writes no database. Each
 session reads the SDC after the SPEF, so that the port budgets count from
 the mean arrival with the wires loaded, and reads sequential libraries in
 which the clock gates pass the clock when their test enable is held at 1.
-A session repairs every endpoint below a 10 ps margin while the tree is
-held, and only when one is. When no session repairs, the stage keeps the
-routed wires. Otherwise it routes every signal wire again on the repaired
-placement, with the old guides of the unchanged nets and new guides for
-the changed ones, because this router's detailed route over kept wires
-does not converge on this block (runs route-2, eco-trial-1 and the trials
-of run route-5). Its database is the one that the GDS, the netlist and the
-checks take.
+A check pass first times every mode and corner on one extraction of the
+stage's input. When no hold slack is below zero there, the stage keeps its
+input as it stands, wires and all. Otherwise each session repairs every
+endpoint below a 10 ps margin while the tree is held, and only when one
+is, and the stage then removes every signal wire and guide and routes the
+whole block again from a fresh global route on the repaired placement,
+because this router's detailed route over kept wires does not converge on
+this block (runs route-2, eco-trial-1 and the trials of run route-5). The
+margin is there because that route moves hold by several picoseconds either
+way; the check pass triggers on zero because a kept database is timed
+exactly as sign-off times it. Its database is the one that the GDS, the
+netlist and the checks take.
 
 Three faults of the sessions before routing came to light on the way (run
 route-5). They are not yet corrected there, since that needs a new route:

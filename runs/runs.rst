@@ -133,3 +133,15 @@ buffers are those in the database at the stage reached.
      - 4,200
      - not recorded
      - eco-1.rst
+   * - eco-2
+     - 745015c
+     - I/O ECO on the route-5 base, routed repair kept its input, GDS and whole sign-off (io_eco)
+     - +88.2
+     - 0
+     - +4.6
+     - 0
+     - 0
+     - 49,771
+     - 4,272
+     - 7,916
+     - eco-2.rst

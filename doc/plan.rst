@@ -411,7 +411,12 @@ exactly as sign-off times it. Its database is the one that the GDS, the
 netlist and the checks take.
 
 Three faults of the sessions before routing came to light on the way (run
-route-5). They are not yet corrected there, since that needs a new route:
+route-5). They are not yet corrected in the flow. A fix of the first two
+was tried in run route-6: its routed repair found one endpoint at -0.4 ps
+where route-4's had found -12.1 ps, and setup at SS rose to +90.5 ps, but
+after the repair's route of every wire 18 signal pins ended over the slew
+limit, which no stage after global routing repairs, so that run failed
+sign-off. The fix waits for a routed repair that also repairs slew:
 
 * The timer of the flow passed no clock through a clock gate whose test
   enable is held at 1, so the shift-mode sessions (``14_hold_shift`` and

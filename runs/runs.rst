@@ -145,3 +145,15 @@ buffers are those in the database at the stage reached.
      - 4,272
      - 7,916
      - eco-2.rst
+   * - route-6
+     - 745015c and route-6.patch
+     - trial: hold sessions before routing on the sign-off set-up, GDS and whole sign-off (SIGNOFF FAIL on signal slew)
+     - +90.5
+     - 0
+     - +3.5
+     - 0
+     - 0
+     - 49,749
+     - 4,300
+     - 7,911
+     - route-6.rst

@@ -192,7 +192,7 @@ check-eco-changes:
 # Whole sign-off of the ECO against its base, then the cell-change check
 signoff-eco: io_eco_gds
 	@status=0; \
-	signoff run signoff/ansd_eco.toml -D base=$(BASE_DB) -D eco=$(ECO_BUILD) -j $(THREADS) --out build/signoff/ansd_eco || status=1; \
+	signoff run signoff/ansd_eco.toml $(SIGNOFF_FLAGS) -D base=$(BASE_DB) -D eco=$(ECO_BUILD) -j $(THREADS) --out build/signoff/ansd_eco || status=1; \
 	$(MAKE) --no-print-directory check-eco-changes || status=1; \
 	exit $$status
 
@@ -223,11 +223,14 @@ check-floorplan: place
 # Every check runs, and the target fails if any of them fails. The ECO
 # revision is built while the base revision is signed off, with the base's
 # sign-off on fewer jobs so that the two together keep within the cores.
+# SIGNOFF_FLAGS=--release applies the release bars to both sign-off runs
+# (nothing may be open), as the release run does.
 SIGNOFF_JOBS ?= 6
+SIGNOFF_FLAGS ?=
 signoff: gds
 	@status=0; mkdir -p build; \
 	$(MAKE) --no-print-directory io_eco_gds >build/io_eco_gds.log 2>&1 & eco=$$!; \
-	signoff run signoff/ansd.toml -j $(SIGNOFF_JOBS) --out build/signoff/ansd || status=1; \
+	signoff run signoff/ansd.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out build/signoff/ansd || status=1; \
 	for check in check-floorplan check-reset check-routed check-clock cell-report; do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \

@@ -416,7 +416,12 @@ was tried in run route-6: its routed repair found one endpoint at -0.4 ps
 where route-4's had found -12.1 ps, and setup at SS rose to +90.5 ps, but
 after the repair's route of every wire 18 signal pins ended over the slew
 limit, which no stage after global routing repairs, so that run failed
-sign-off. The fix waits for a routed repair that also repairs slew:
+sign-off. Run route-7 added a slew and capacitance repair on the routing
+round's own global route and passed sign-off with setup at +91.9 ps at SS,
+but its worst signal slew is 314.1 ps against 320 ps, and its repair
+works on global-route parasitics, which do not foresee what the detailed
+route makes of a net. The fix goes into the flow with a whole ``make
+signoff`` of both revisions:
 
 * The timer of the flow passed no clock through a clock gate whose test
   enable is held at 1, so the shift-mode sessions (``14_hold_shift`` and

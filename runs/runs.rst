@@ -157,3 +157,15 @@ buffers are those in the database at the stage reached.
      - 4,300
      - 7,911
      - route-6.rst
+   * - route-7
+     - 9b8e15e and route-7.patch
+     - trial: route-6 with a slew repair in the routed repair's routing round, on route-6's 17_final, THREADS=4 for that stage; GDS and whole sign-off (SIGNOFF PASS)
+     - +91.9
+     - 0
+     - +4.8
+     - 0
+     - 0
+     - 49,751
+     - 4,300
+     - 7,911
+     - route-7.rst

@@ -169,3 +169,15 @@ buffers are those in the database at the stage reached.
      - 4,300
      - 7,911
      - route-7.rst
+   * - release-1.0
+     - 9b8e15e
+     - make signoff from a clean checkout, both revisions, GDS and whole sign-off under the release bars (SIGNOFF PASS, both)
+     - +85.2 (ECO +88.2)
+     - 0
+     - +4.3 (ECO +4.6)
+     - 0
+     - 0
+     - 49,721 (ECO 49,771)
+     - 4,272
+     - 7,909 (ECO 7,916)
+     - release-1.0.rst

@@ -27,9 +27,11 @@ run = IN=$(BUILD)/$(2).odb OUT=$(BUILD)/$(3).odb SDC=$(SDC) \
         cts restitch cts_repair hold hold_shift route_global route_hold route_hold_shift route final route_repair gds check-floorplan image clean test model model-check early signoff
 
 # A hold stage: script, input and output stage, SDC, corner and margin in ps
+# The session is flow/timing_session.tcl, with the clock gates' run-time
+# libraries in $(BUILD)/liberty.
 hold_run = IN=$(BUILD)/$(2).odb OUT=$(BUILD)/$(3).odb SDC=$(4) \
-      $(STAGE) $(3) "$(BUILD)/$(2).odb flow/$(1).tcl flow/routing.tcl $(SESSION) $(4)" \
-      env CORNER=$(5) HOLD_MARGIN=$(6) $(OPENROAD) flow/$(1).tcl
+      $(STAGE) $(3) "$(BUILD)/$(2).odb flow/$(1).tcl flow/timing_session.tcl flow/icg_liberty.py flow/routing.tcl flow/settings.tcl $(4)" \
+      env CORNER=$(5) HOLD_MARGIN=$(6) LIBERTY_DIR=$(BUILD)/liberty $(OPENROAD) flow/$(1).tcl
 ROUTE_HOLD_MARGIN := 15
 
 # The routed database that the GDS, the netlist and the own checks take
@@ -130,7 +132,7 @@ gds: route_repair
 # Hold repair on the routed database against extracted parasitics, at every
 # corner in both modes, and after any repair a route of every signal wire. Its
 # database is the final one.
-ROUTE_REPAIR := flow/route_repair.sh flow/route_repair.tcl flow/route_repair_route.tcl flow/extract.tcl \
+ROUTE_REPAIR := flow/route_repair.sh flow/route_repair.tcl flow/timing_session.tcl flow/route_repair_route.tcl flow/extract.tcl \
                 flow/extract_session.tcl flow/icg_liberty.py flow/reroute.tcl flow/routing.tcl flow/open.tcl flow/settings.tcl
 
 route_repair: final

@@ -3,10 +3,12 @@
 # slow-corner latency at the fast corner too, which shows hold misses of
 # some 250 ps that do not exist.
 
-set corners [list $::env(CORNER)]
-set clock_tree_built 1
-source [file join [file dirname [info script]] open.tcl]
-source [file join [file dirname [info script]] routing.tcl]
+# Session (flow/timing_session.tcl): the clock gates' run-time libraries,
+# and the SDC read once the parasitics are estimated, then estimated again
+# for the loads that it sets.
+source [file join [file dirname [info script]] timing_session.tcl]
+estimate_parasitics -placement
+read_sdc $::env(SDC)
 estimate_parasitics -placement
 
 set base [file rootname $::env(OUT)]

@@ -3,14 +3,16 @@
 # the wires that detailed routing will follow are timed here. Placement
 # parasitics underrated them by up to 30 ps of hold at FF in run route-1.
 
-set corners [list $::env(CORNER)]
-set clock_tree_built 1
-source [file join [file dirname [info script]] open.tcl]
-source [file join [file dirname [info script]] routing.tcl]
+# Session (flow/timing_session.tcl): the clock gates' run-time libraries,
+# and the SDC read once the parasitics are estimated, then estimated again
+# for the loads that it sets.
+source [file join [file dirname [info script]] timing_session.tcl]
 
 if {![grt::have_routes]} {
   error "$::env(IN) holds no global routes"
 }
+estimate_parasitics -global_routing
+read_sdc $::env(SDC)
 estimate_parasitics -global_routing
 set base [file rootname $::env(OUT)]
 set report [open $base.rpt w]

@@ -15,50 +15,11 @@
 # TOUCHED (a file to which the names of the nets to route again are
 # appended), and LABEL; for the check pass, CHECK_ONLY and WORST_FILE.
 
-# Session
-# Set up here rather than by open.tcl, for two reasons.
-# - The sequential libraries are the run-time copies of flow/icg_liberty.py
-#   in LIBERTY_DIR. With the kit's own, the timer passes no clock through a
-#   clock gate whose test enable is held at 1, so in shift mode every
-#   register behind a gate went untimed in the flow, while sign-off timed
-#   them and found the misses of run route-4.
-# - The SDC is read after the SPEF. Its port budgets count from the mean
-#   clock arrival, which sdc.tcl finds with the parasitics loaded when the
-#   SDC is read; read before the SPEF, it chose another reference register,
-#   and hold on scan_in[6] at SS read -2.3 ps here against sign-off's -12.1
-#   (route-4). The SPEF is read once more after the SDC, since the loads
-#   that the SDC sets on the outputs are timed wrongly until it is
-#   (sdc.tcl's notes).
-# One corner is loaded: with two, the generated axil_clk gets the slow
-# corner's latency at the fast corner too.
-set platform $::env(FLOW_HOME)/platforms/asap7
-set lib_dir $platform/lib/NLDM
-source $platform/liberty_suppressions.tcl
-source [file join [file dirname [info script]] settings.tcl]
-set corner $::env(CORNER)
-foreach vt {LVT RVT SLVT} {
-  read_liberty $lib_dir/asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib.gz
-  set seq $::env(LIBERTY_DIR)/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
-  if {![file exists $seq]} {
-    error "clock gate library $seq is missing"
-  }
-  read_liberty $seq
-}
-read_liberty $lib_dir/$table_macro.lib
-read_liberty $lib_dir/$counts_macro.lib
-read_db $::env(IN)
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
-source $platform/setRC.tcl
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-proc save {} {
-  write_db $::env(OUT)
-}
-set clock_tree_built 1
-source [file join [file dirname [info script]] routing.tcl]
+# Session (flow/timing_session.tcl)
+# The SDC is read after the SPEF, and the SPEF once more after the SDC,
+# since the loads that the SDC sets on the outputs are timed wrongly until
+# it is (sdc.tcl's notes).
+source [file join [file dirname [info script]] timing_session.tcl]
 read_spef $::env(SPEF)
 read_sdc $::env(SDC)
 read_spef $::env(SPEF)

@@ -41,7 +41,7 @@ reason = "scan flip-flops and chains are inserted after synthesis; the RTL decla
 [frozen]
 start = "$base"
 keep = ["ports", "clock_tree", "outline", "logic"]
-reason = "ports: the ECO adds and removes no port. clock_tree: no clock buffer or clock gate is added, moved or resized, and every flop stays on its clock leaf. outline: die and core stay those of the base. logic: the pin stage only adds buffers and resizes cells on the stream ports' paths, the routed repair adds hold buffers only when a hold slack is below zero in some mode and corner, and the RTL is unchanged."
+reason = "ports: the ECO adds and removes no port. clock_tree: no clock buffer or clock gate is added, moved or resized, and every flop stays on its clock leaf. outline: die and core stay those of the base. logic: the pin stage only adds buffers and resizes cells on the stream ports' paths and, after its new global route, repairs slew and capacitance with buffers and sizing off the clock tree, the routed repair adds hold buffers only when a hold slack is below zero in some mode and corner, and the RTL is unchanged."
 
 # Stream budgets of the ECO. The ready signals keep the stream budget of
 # the limits file.

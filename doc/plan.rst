@@ -411,27 +411,43 @@ exactly as sign-off times it. Its database is the one that the GDS, the
 netlist and the checks take.
 
 Three faults of the sessions before routing came to light on the way (run
-route-5). They are not yet corrected in the flow. A fix of the first two
-was tried in run route-6: its routed repair found one endpoint at -0.4 ps
-where route-4's had found -12.1 ps, and setup at SS rose to +90.5 ps, but
-after the repair's route of every wire 18 signal pins ended over the slew
-limit, which no stage after global routing repairs, so that run failed
-sign-off. Run route-7 added a slew and capacitance repair on the routing
-round's own global route and passed sign-off with setup at +91.9 ps at SS,
-but its worst signal slew is 314.1 ps against 320 ps, and its repair
-works on global-route parasitics, which do not foresee what the detailed
-route makes of a net. The fix goes into the flow with a whole ``make
-signoff`` of both revisions:
+route-5). The first two are corrected in the flow since commit 0f20375
+(release 1.1, run route-8); the third is not:
 
 * The timer of the flow passed no clock through a clock gate whose test
   enable is held at 1, so the shift-mode sessions (``14_hold_shift`` and
   ``15_route_hold_shift``) timed no register behind a gate. Sign-off times
-  them, and found the shift-mode misses of runs route-1 to route-4.
+  them, and found the shift-mode misses of runs route-1 to route-4. The
+  hold sessions before routing now read the run-time libraries of
+  ``flow/icg_liberty.py``, as the routed repair does
+  (``flow/timing_session.tcl``).
 * Every hold session read the SDC before the parasitics, so the reference
   register of the port budgets was chosen without wires. At SS the
-  ``scan_in[6]`` path then read 10 ps better than at sign-off.
+  ``scan_in[6]`` path then read 10 ps better than at sign-off. The
+  sessions now estimate the parasitics, read the SDC and estimate them
+  again.
 * The chain order puts the latest leaf of the first band next to the
-  ``scan_in`` port (``scan_in[6]``, run route-4).
+  ``scan_in`` port (``scan_in[6]``, run route-4). Not changed.
+
+With the first two corrected, the routed repair's check pass found one
+endpoint at -0.4 ps where route-4's had found -12.1 ps, the repair added
+34 hold buffers where route-5's added 72, and setup at SS rose from +85.2
+to +91.9 ps (runs route-6 to route-8).
+
+The repair's route of every wire takes a new global route, whose paths
+differ from the first one's, and in run route-6 it left 18 signal pins
+over the 320 ps slew limit, since nothing after the first global route
+repaired slew. So every reroute (``flow/reroute.tcl``, in the routed
+repair and in the I/O ECO's pin stage) repairs slew and capacitance on
+its own global route with the margins of ``flow/route_global.tcl``, 10%,
+before its detailed route. The clock nets and their drivers are held, and
+only the added and resized cells are legalized. This repair sees
+global-route parasitics only: in release 1.1 the worst signal pin,
+``_61561_/B``, ends at 314.1 ps at FF, 5.9 ps inside the limit, and no
+stage checks slew on the extracted wires before sign-off. A 20% margin
+stopped the resizer on the clock gates held with the tree (run route-9);
+with the gates left free it ran (run route-10) but that run did not
+finish.
 
 Resets
 ------

@@ -181,3 +181,39 @@ buffers are those in the database at the stage reached.
      - 4,272
      - 7,909 (ECO 7,916)
      - release-1.0.rst
+   * - route-8
+     - 0f20375
+     - make signoff in a clean clone (stages 2 to 17 taken from route-6's folder): base GDS and whole sign-off under the release bars (SIGNOFF PASS); ECO: the routed repair found hold at -2.8 ps and routes again (no sign-off yet)
+     - +91.9
+     - 0
+     - +4.8
+     - 0
+     - 0
+     - 49,751
+     - 4,300
+     - 7,911
+     - route-8.rst
+   * - route-9
+     - 8f49fc2
+     - trial: 20% slew margin in the reroute's slew repair; the resizer stopped (RSZ-3006) before the detailed route
+     - not reached
+     - not reached
+     - not reached
+     - 0
+     - not reached
+     - not reached
+     - 4,300
+     - not reached
+     - route-9.rst
+   * - route-10
+     - 3c8127d
+     - trial: route-9 with the clock gates free; the slew repair ran (22 buffers), the detailed route was ended by the kernel for lack of memory in its fourth pass
+     - not reached
+     - not reached
+     - not reached
+     - 0
+     - not reached
+     - not reached
+     - 4,300
+     - not reached
+     - route-10.rst

@@ -10,8 +10,10 @@ pin and the 320 ps limit than the 5.9 ps of runs route-7 and route-8.
 What was run
 ------------
 
-Commit 3c8127d (branch of commit 0f20375: ``-slew_margin 20`` and the
-clock gates left free in ``flow/reroute.tcl``), ``make signoff THREADS=8
+Commit 3c8127d, on a branch of commit 0f20375 that main does not carry:
+``-slew_margin 20`` and the clock gates left free in ``flow/reroute.tcl``,
+the diff in ``route-10.patch`` beside this record (``git diff 0f20375
+3c8127d``), ``make signoff THREADS=8
 SIGNOFF_FLAGS=--release`` in the clean clone of route-9, whose build
 folder held the stages 1 to 17 of run route-6, pinned to 7 cores beside
 run route-8, with its OOM score raised so that the kernel would end it

@@ -11,8 +11,9 @@ parasitics) runs on this block, as a fallback beside run route-8.
 What was run
 ------------
 
-Commit 8f49fc2 (branch of commit 0f20375, ``-slew_margin 20`` in place of
-10 in ``flow/reroute.tcl``), ``make signoff THREADS=8
+Commit 8f49fc2, on a branch of commit 0f20375 that main does not carry:
+``-slew_margin 20`` in place of 10 in ``flow/reroute.tcl``, the diff in
+``route-9.patch`` beside this record (``git diff 0f20375 8f49fc2``), ``make signoff THREADS=8
 SIGNOFF_FLAGS=--release`` in a clean clone whose build folder held the
 stages 1 to 17 of run route-6 (``make`` found 2 to 17 up to date and ran 1
 again, whose database came out the same). The run was pinned to 7 cores

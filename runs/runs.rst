@@ -194,7 +194,7 @@ buffers are those in the database at the stage reached.
      - 7,911
      - route-8.rst
    * - route-9
-     - 8f49fc2
+     - 8f49fc2 (route-9.patch)
      - trial: 20% slew margin in the reroute's slew repair; the resizer stopped (RSZ-3006) before the detailed route
      - not reached
      - not reached
@@ -206,7 +206,7 @@ buffers are those in the database at the stage reached.
      - not reached
      - route-9.rst
    * - route-10
-     - 3c8127d
+     - 3c8127d (route-10.patch)
      - trial: route-9 with the clock gates free; the slew repair ran (22 buffers), the detailed route was ended by the kernel for lack of memory in its fourth pass
      - not reached
      - not reached

@@ -129,7 +129,49 @@ found hold below zero on the ECO's wires::
 so it routes every signal wire again: the fourth detailed route of ``make
 signoff``.
 
-The ECO's sign-off had not run when this record was written.
+The ECO's reroute added no slew buffer on its global route; its detailed
+route ended with 18,722, 2,481, 1,828, 114, 14, 1, 1 and 0 violations in
+1 hour 17 minutes (peak 20.8 GB), and the stage took 5,501 s. Then::
+
+    SIGNOFF PASS ansd_eco: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+    added        85, first hold9099, hold9100, hold9101
+    removed       0
+    resized      45, first _40251_, _40252_, _40253_
+    moved       155, first input4122, output4300, output4301
+    pass  285 of 49452 standard cells changed, 0.58%, limit 4.0%
+
+===========================  ====================  ====================
+Figure                       eco-2 (release 1.0)   route-8 ECO
+===========================  ====================  ====================
+setup func SS / TT / FF      +88.2 / +310.0 /      +94.5 / +309.4 /
+                             +357.0 ps (check)     +356.5 ps
+hold func and shift,         +14.3 / +13.9 /       +15.8 / +14.8 /
+SS / TT / FF                 +4.6 ps (func)        +8.2 ps (both modes)
+worst signal slew            not recorded here     297.2 ps at SS
+                                                   (``place3499/A``)
+clock slew at TT             44.7 ps               45.2 ps
+port skew, clock skew        not recorded here     45.8, 105.5 ps
+IR drop                      0.54% (3.77 mV)       0.54% (3.77 mV)
+DRC judged, stock markers    0                     0, 28,373
+power (workload at TT)       71.0 mW               71.0 mW
+placed cells, hold buffers   49,771, 4,272         49,836, 4,335
+cells changed                250, 0.51%            285, 0.58%
+===========================  ====================  ====================
+
+``make views-eco`` in the clone passed in 219 s. The ECO's ``--record``
+run was stopped before its end to give the release run's ECO sign-off
+the other cores, so the ECO rows of ``runs/signoff.csv`` are still
+eco-2's; the release run's record check found the new figures within 2%
+of them. The ECO's own routed, clock and scan checks are not part of
+``make signoff``; run by hand in the clone
+afterwards on ``build/eco/io_eco.odb``, they passed: routed (593 of 49,836
+cells SLVT, 1.19%), clock (register skew 115.6, 96.2 and 83.7 ps at SS,
+TT and FF) and the scan shift of its netlist (16 chains).
+
+.. image:: img/route-8-eco.png
+   :width: 480
+
+The ECO's layout: the output stream's pins (green) on the north edge.
 
 What it does not show
 ---------------------
@@ -138,5 +180,6 @@ What it does not show
   The repair works on global-route parasitics and does not foresee what
   the detailed route makes of a net. A 20% margin stopped the resizer in
   run route-9, and its fix (route-10) did not finish.
-- Stages 14 to 17 were not rebuilt from an empty build folder for this
-  release (see above).
+- Stages 14 to 17 were not rebuilt from an empty build folder (see
+  above), so this run is not a release run; release 1.0 stays the release.
+- The ECO rows of ``runs/signoff.csv`` were not renewed (see above).

@@ -183,7 +183,7 @@ buffers are those in the database at the stage reached.
      - release-1.0.rst
    * - route-8
      - 0f20375
-     - make signoff in a clean clone (stages 2 to 17 taken from route-6's folder): base GDS and whole sign-off under the release bars (SIGNOFF PASS); ECO: the routed repair found hold at -2.8 ps and routes again (no sign-off yet)
+     - make signoff in a clean clone (stages 2 to 17 taken from route-6's folder): base GDS and whole sign-off under the release bars (SIGNOFF PASS); ECO: routed repair added 35 hold buffers and routed again, GDS and whole sign-off (SIGNOFF PASS, setup +94.5, hold +8.2, 0.58% cells changed)
      - +91.9
      - 0
      - +4.8

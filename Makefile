@@ -171,7 +171,7 @@ BASE_DB   := $(FINAL_DB)
 ECO_SDC   := constraints/eco_func.sdc
 ECO_STAGE := flow/stage.sh $(ECO_BUILD)
 
-.PHONY: io_eco_pins io_eco io_eco_gds check-eco-changes signoff-eco
+.PHONY: io_eco_pins io_eco io_eco_gds check-eco-changes signoff-eco check-eco
 
 io_eco_pins: route_repair
 	@IN=$(BASE_DB) OUT=$(ECO_BUILD)/io_eco_pins.odb SDC=$(ECO_SDC) $(ECO_STAGE) io_eco_pins \
@@ -240,6 +240,7 @@ signoff: gds
 	wait $$eco || { tail -n 30 build/io_eco_gds.log; echo "signoff: the ECO revision's build failed, see build/io_eco_gds.log"; status=1; }; \
 	cat build/io_eco_gds.log; \
 	$(MAKE) --no-print-directory signoff-eco || status=1; \
+	$(MAKE) --no-print-directory check-eco || status=1; \
 	exit $$status
 
 # Scan shift simulation through every chain. CI shifts the stitched
@@ -269,6 +270,21 @@ cell-report:
 	@DB=$(FINAL_DB) openroad -no_init -threads $(THREADS) -exit scripts/cell_report.tcl
 
 # Skew, insertion delay and macro clock lead at SS, TT and FF
+CLOCK_OUT       ?= build/check_clock
+CLOCK_REFERENCE ?=
 .PHONY: check-clock
 check-clock:
-	@DB=$(FINAL_DB) OUT=build/check_clock scripts/check_clock.sh
+	@DB=$(FINAL_DB) OUT=$(CLOCK_OUT) REFERENCE=$(CLOCK_REFERENCE) scripts/check_clock.sh
+
+# The own checks of the ECO revision: routed, clock and scan shift on its
+# final database. Its tree is frozen, so its clock figures must equal the
+# base's (build/check_clock, from make check-clock) within 2 ps.
+.PHONY: check-eco
+check-eco:
+	@status=0; \
+	$(MAKE) --no-print-directory check-routed FINAL_DB=$(ECO_BUILD)/io_eco.odb || status=1; \
+	$(MAKE) --no-print-directory check-clock FINAL_DB=$(ECO_BUILD)/io_eco.odb CLOCK_OUT=build/check_clock_eco \
+	  CLOCK_REFERENCE=build/check_clock/summary.txt || status=1; \
+	$(MAKE) --no-print-directory cell-report FINAL_DB=$(ECO_BUILD)/io_eco.odb || status=1; \
+	$(MAKE) --no-print-directory check-scan SCAN_DB=$(ECO_BUILD)/io_eco.odb SCAN_REPORT=$(BUILD)/12_restitch.rpt || status=1; \
+	exit $$status

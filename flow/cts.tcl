@@ -23,24 +23,138 @@ foreach inst [$block getInsts] {
 }
 puts "macro clock pins taken off: [llength $macro_clock_pins]"
 
-# Tree
-# LVT buffers, like the flops. Buffers every 60 um keep the slew of the long
-# H-tree branches of the ungated registers in check. With leaf clusters of
-# 40 um, flops at a cluster's far side saw 77 ps of clock slew at TT after
-# extraction (run route-1), against 60, so clusters are kept to 20 um. A
-# leaf of 27 flops within 20 um still gave 64 ps (run route-3), so a leaf
-# takes at most 20 flops.
+# Clock gates by their flops
+# The tree builder gives each gated net a subtree of its own, two buffer
+# levels below the gate even for a gate of eight flops, and balances these
+# subtrees against each other and against the free registers with delay
+# buffers. In run route-8 that left the gates' own arrivals 120 ps apart
+# and the registers 118 ps apart at SS. Instead, each gate is copied until
+# every copy drives its flops directly: a gate's flops are split in halves
+# along the longer side of their box until a group holds at most 20 flops
+# within 30 um (half perimeter), and each group gets a copy of the gate at
+# its centre. Every register then sits one cell below the trunk, a gate or
+# a leaf buffer, and the tree builder sees sinks that are all alike.
 set leaf_flops 20
-clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
+set leaf_span [um 30]
+
+proc split_group {group} {
+  global leaf_flops leaf_span
+  set xs {}
+  set ys {}
+  foreach iterm $group {
+    lassign [$iterm getAvgXY] found x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $group] <= $leaf_flops && $dx + $dy <= $leaf_span} {
+    return [list $group]
+  }
+  set axis [expr {$dx >= $dy ? 1 : 2}]
+  set sorted [lsort -integer -command [list apply {{axis a b} {
+    expr {[lindex [$a getAvgXY] $axis] - [lindex [$b getAvgXY] $axis]}
+  }} $axis] $group]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_group [lrange $sorted 0 [expr {$half - 1}]]] [split_group [lrange $sorted $half end]]]
+}
+
+proc is_gate {inst} {
+  string match ICG* [[$inst getMaster] getName]
+}
+
+proc clock_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "INPUT"} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+# The AXI4-Lite gate clocks register groups behind gates of their own, and
+# the SDC defines axil_clk on its output, so it keeps one instance.
+set copies 0
+set copied_gates 0
+foreach inst [$block getInsts] {
+  if {![is_gate $inst] || [regexp {axil[^./]*[./]gate$} [$inst getName]]} continue
+  set flops [clock_loads [[$inst findITerm GCLK] getNet]]
+  set groups [split_group $flops]
+  if {[llength $groups] == 1} continue
+  incr copied_gates
+  set index 0
+  foreach group $groups {
+    set x 0
+    set y 0
+    foreach iterm $group {
+      lassign [$iterm getAvgXY] found pin_x pin_y
+      incr x $pin_x
+      incr y $pin_y
+    }
+    set x [expr {$x / [llength $group]}]
+    set y [expr {$y / [llength $group]}]
+    if {$index > 0} {
+      set copy [odb::dbInst_create $block [$inst getMaster] clock_gate_copy_$copies]
+      set net [odb::dbNet_create $block clock_gate_copy_$copies]
+      $net setSigType CLOCK
+      foreach pin {CLK ENA SE} {
+        [$copy findITerm $pin] connect [[$inst findITerm $pin] getNet]
+      }
+      [$copy findITerm GCLK] connect $net
+      foreach iterm $group {
+        $iterm disconnect
+        $iterm connect $net
+      }
+      $copy setLocation $x $y
+      $copy setPlacementStatus PLACED
+      incr copies
+    } else {
+      $inst setLocation $x $y
+    }
+    incr index
+  }
+}
+puts "clock gates copied: $copied_gates, copies added: $copies"
+
+# Gate size by load
+# The gates now drive up to 20 flop clock pins each, which an ICGx1 does
+# with over 60 ps of slew, so each gate takes the size that its count needs.
+foreach inst [$block getInsts] {
+  if {![is_gate $inst]} continue
+  set count [llength [clock_loads [[$inst findITerm GCLK] getNet]]]
+  set size [expr {$count <= 3 ? "x1" : $count <= 6 ? "x2" : $count <= 10 ? "x3" : $count <= 14 ? "x4" : "x5"}]
+  set name [regsub {x[0-9]+} [[$inst getMaster] getName] $size]
+  if {$name ne [[$inst getMaster] getName]} {
+    $inst swapMaster [[ord::get_db] findMaster $name]
+  }
+}
+detailed_placement
+
+# Tree
+# Only clk and the AXI4-Lite gate's output get a tree. The gates and the
+# free registers are its sinks, and every other gate drives its flops
+# itself. LVT buffers, like the flops, every 60 um on the trunk. Leaf
+# clusters of the free registers are kept to 20 flops within 20 um, which
+# held the clock pin slew under the 60 ps that sign-off allows at TT (runs
+# route-1 and route-3). The builder's dummy loads are left out: with no
+# subtrees below the gates they only add clock power.
+set axil_net {}
+foreach inst [$block getInsts] {
+  if {[is_gate $inst] && [regexp {axil[^./]*[./]gate$} [$inst getName]]} {
+    set axil_net [[$inst findITerm GCLK] getNet]
+  }
+}
+if {$axil_net eq {}} {
+  error "no AXI4-Lite clock gate found"
+}
+clock_tree_synthesis -clk_nets [list clk [$axil_net getName]] -root_buf BUFx12_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
   -sink_clustering_enable -sink_clustering_size $leaf_flops -sink_clustering_max_diameter 20 \
-  -distance_between_buffers 60 -repair_clock_nets
+  -macro_clustering_size 16 -macro_clustering_max_diameter 20 \
+  -distance_between_buffers 60 -dont_use_dummy_load -repair_clock_nets
 
-# Delay chain ahead of the AXI4-Lite gate
-# The tree builder's latency balancer puts a chain of about 17 delay buffers
-# in front of the AXI4-Lite clock gate, which clocks that domain some 500 ps
-# after the rest. We take the chain out, which leaves the branch as deep as
-# the other gated ones.
+# Tree nets and drivers
 set axil_gate {}
 foreach inst [$block getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]] && [regexp {^[^./]*axil[^./]*[./]gate$} [$inst getName]]} {
@@ -58,19 +172,6 @@ proc driver_of {net} {
     }
   }
   return {}
-}
-
-set delay_chain {}
-set net [[$axil_gate findITerm CLK] getNet]
-while {1} {
-  set driver [driver_of $net]
-  if {$driver eq {} || ![string match delaybuf_* [$driver getName]]} break
-  lappend delay_chain [$driver getName]
-  set net [[$driver findITerm A] getNet]
-}
-puts "delay buffers ahead of the AXI4-Lite gate: [llength $delay_chain]"
-if {[llength $delay_chain] > 0} {
-  remove_buffers {*}$delay_chain
 }
 
 # Flops on trunk nets
@@ -100,42 +201,61 @@ proc tree_root {net} {
   }
 }
 
+# Gates are sinks of the trunk like flops, and the builder leaves some of
+# them on a trunk net too, a buffer level ahead of the rest (63 flops about
+# 65 ps early in the first trial). They go to the nearest leaf net of gates
+# in the same way, up to 16 a leaf, the tree's cluster size for gates.
+proc sink_kind {inst} {
+  if {[is_flop $inst]} {
+    return flop
+  }
+  if {[is_gate $inst]} {
+    return gate
+  }
+  return {}
+}
+
 set leaves {}
 set leaf_load {}
-set trunk_flops {}
+set trunk_sinks {}
 foreach net [$block getNets] {
   if {![string match clknet_* [$net getName]]} continue
-  set flops {}
+  set sinks {}
+  set kinds {}
   set buffers 0
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    if {[is_flop [$iterm getInst]]} {
-      lappend flops $iterm
+  foreach iterm [clock_loads $net] {
+    set kind [sink_kind [$iterm getInst]]
+    if {$kind ne {}} {
+      lappend sinks [list $kind $iterm]
+      dict set kinds $kind 1
     } elseif {[is_buffer [$iterm getInst]]} {
       incr buffers
     }
   }
-  if {[llength $flops] == 0} continue
+  if {[llength $sinks] == 0} continue
   set root [tree_root $net]
-  if {$buffers == 0} {
-    dict lappend leaves $root $net
-    dict set leaf_load [$net getName] [llength $flops]
-  } else {
-    foreach iterm $flops {
-      lappend trunk_flops [list $root $iterm]
+  if {$buffers == 0 && [dict size $kinds] == 1} {
+    dict lappend leaves [list $root [lindex [dict keys $kinds] 0]] $net
+    dict set leaf_load [$net getName] [llength $sinks]
+  } elseif {$buffers > 0} {
+    foreach sink $sinks {
+      lappend trunk_sinks [list $root {*}$sink]
     }
   }
 }
-foreach entry $trunk_flops {
-  lassign $entry root iterm
-  if {![dict exists $leaves $root]} {
-    error "no leaf net under [$root getName] for [[$iterm getInst] getName]"
+set room {flop 20 gate 16}
+foreach entry $trunk_sinks {
+  lassign $entry root kind iterm
+  set key [list $root $kind]
+  if {![dict exists $leaves $key]} {
+    puts "[[$iterm getInst] getName] stays on its trunk net, no $kind leaf under [$root getName]"
+    continue
   }
   lassign [$iterm getAvgXY] found x y
   set best {}
   set best_distance {}
-  foreach net [dict get $leaves $root] {
-    if {[dict get $leaf_load [$net getName]] >= $leaf_flops} continue
+  foreach net [dict get $leaves $key] {
+    if {[dict get $leaf_load [$net getName]] >= [dict get $room $kind]} continue
     lassign [[[driver_of $net] findITerm Y] getAvgXY] found leaf_x leaf_y
     set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
     if {$best eq {} || $distance < $best_distance} {
@@ -155,29 +275,36 @@ foreach entry $trunk_flops {
 }
 
 # Long leaf nets
-# A clock gate whose few flops are spread along a lane, such as a lane's
-# descriptor or tail registers, gets a leaf net of over 100 um, and its far
-# flops saw 80 to 106 ps of clock slew at TT on placement parasitics. Every
-# leaf net whose driver and flops span more than 50 um (half perimeter) is
-# split: its flops are grouped within 20 um and each group gets a buffer of
-# its own at its centre. All flops of such a net gain the same buffer delay.
+# A leaf that takes far flops from a trunk net can span 90 um (the packer's
+# output valid in the north-east corner), and its far flops then see 80 to
+# 106 ps of clock slew at TT on placement parasitics. Every leaf net of flops
+# whose driver and flops span more than 50 um (half perimeter) is split: its
+# flops are grouped within 20 um, the group nearest the leaf buffer stays,
+# and each other group gets a buffer of its own at its centre, fed from the
+# net that feeds the leaf buffer. The flops of a split leaf keep the depth
+# of every other leaf, where a buffer below the leaf added 40 ps.
+set split_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 set split_index 0
 foreach net [$block getNets] {
   if {![string match clknet_* [$net getName]]} continue
   set flops {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && [is_flop [$iterm getInst]]} {
+  foreach iterm [clock_loads $net] {
+    if {[is_flop [$iterm getInst]]} {
       lappend flops $iterm
     }
   }
   if {[llength $flops] == 0} continue
   set box [$net getTermBBox]
   if {[$box dx] + [$box dy] <= [um 50]} continue
+  set leaf [driver_of $net]
+  if {$leaf eq {} || ![is_buffer $leaf]} continue
+  set feed [[$leaf findITerm A] getNet]
+  lassign [[$leaf findITerm Y] getAvgXY] found leaf_x leaf_y
 
   set remaining [lsort -command {apply {{a b} {
     expr {[lindex [$a getAvgXY] 1] - [lindex [$b getAvgXY] 1]}
   }}} $flops]
-  set groups 0
+  set groups {}
   while {[llength $remaining] > 0} {
     lassign [[lindex $remaining 0] getAvgXY] found seed_x seed_y
     set group {}
@@ -192,23 +319,34 @@ foreach net [$block getNets] {
     }
     set x 0
     set y 0
-    set pins {}
     foreach iterm $group {
       lassign [$iterm getAvgXY] found pin_x pin_y
       incr x $pin_x
       incr y $pin_y
-      lappend pins [get_pins [[$iterm getInst] getName]/CLK]
     }
-    set x [expr {double($x) / [llength $group] / $dbu}]
-    set y [expr {double($y) / [llength $group] / $dbu}]
-    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets [$net getName]] -load_pins $pins \
-      -location [list $x $y] -buffer_name leaf_split_$split_index -net_name leaf_split_$split_index
-    incr split_index
-    incr groups
+    set x [expr {$x / [llength $group]}]
+    set y [expr {$y / [llength $group]}]
+    lappend groups [list [expr {abs($x - $leaf_x) + abs($y - $leaf_y)}] $x $y $group]
     set remaining $rest
   }
+  set groups [lsort -integer -index 0 $groups]
+  foreach entry [lrange $groups 1 end] {
+    lassign $entry distance x y group
+    set buffer [odb::dbInst_create $block $split_master leaf_split_$split_index]
+    set split_net [odb::dbNet_create $block leaf_split_$split_index]
+    $split_net setSigType CLOCK
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $split_net
+    foreach iterm $group {
+      $iterm disconnect
+      $iterm connect $split_net
+    }
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    incr split_index
+  }
   puts [format "%s: %d flops over %.1f um, %d groups" [$net getName] [llength $flops] \
-    [expr {([$box dx] + [$box dy]) / double($dbu)}] $groups]
+    [expr {([$box dx] + [$box dy]) / double($dbu)}] [llength $groups]]
 }
 
 set_propagated_clock [all_clocks]
@@ -309,6 +447,161 @@ proc keep_best {input nets error} {
   return $best
 }
 
+# Free registers' subtree
+# The tree builder roots the free registers' subtree on its own buffer and
+# balances it against the gates with delay buffers, but it takes a gate for
+# a sink without delay. The free registers then came out about 45 ps ahead
+# of the gated ones, so that subtree's root is moved to the tree net that
+# brings both means closest together.
+proc mean_of {pins} {
+  set arrivals [lmap pin $pins {get_property $pin arrival_max_rise}]
+  return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+}
+
+set free_root {}
+foreach inst [$block getInsts] {
+  set output [$inst findITerm Y]
+  if {[is_buffer $inst] && $output ne "NULL" && [$output getNet] ne "NULL" && [[$output getNet] getName] eq "clk_regs"} {
+    set free_root $inst
+  }
+}
+if {$free_root eq {}} {
+  error "no root buffer of the free registers' subtree (net clk_regs)"
+}
+set free_pins {}
+set free_nets {}
+set queue [list [[$free_root findITerm Y] getNet]]
+while {[llength $queue]} {
+  set net [lindex $queue 0]
+  set queue [lrange $queue 1 end]
+  lappend free_nets $net
+  foreach iterm [clock_loads $net] {
+    set inst [$iterm getInst]
+    if {[is_flop $inst]} {
+      lappend free_pins [get_pins [$inst getName]/CLK]
+    } elseif {[is_buffer $inst]} {
+      lappend queue [[$inst findITerm Y] getNet]
+    }
+  }
+}
+set gated_pins {}
+foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
+  if {[string match fakeram* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+  if {$pin ni $free_pins} {
+    lappend gated_pins $pin
+  }
+}
+set free_input [$free_root findITerm A]
+set offset [expr {[mean_of $gated_pins] - [mean_of $free_pins]}]
+puts [format "free registers: %d, %.1f ps ahead of the gated ones" [llength $free_pins] $offset]
+set target [expr {[get_property [get_pins [$free_root getName]/A] arrival_max_rise] + $offset}]
+set old_net [$free_input getNet]
+set nets {}
+foreach net [nearby_nets $free_input [expr {$target - 40.0}] [expr {$target + 40.0}] 12] {
+  if {$net ni $free_nets && [llength $nets] < 6} {
+    lappend nets $net
+  }
+}
+$free_input disconnect
+lappend nets $old_net
+set net [keep_best $free_input $nets {abs([mean_of $gated_pins] - [mean_of $free_pins])}]
+puts [format "free registers' root from %s, %.1f ps ahead of the gated ones" [$net getName] \
+  [expr {[mean_of $gated_pins] - [mean_of $free_pins]}]]
+while {$net ne $old_net && [llength [clock_loads $old_net]] == 0 && [llength [$old_net getBTerms]] == 0} {
+  set driver [driver_of $old_net]
+  set next [[$driver findITerm A] getNet]
+  puts "removed unloaded [$driver getName]"
+  set tree_nets [lsearch -all -inline -not -exact $tree_nets $old_net]
+  odb::dbInst_destroy $driver
+  odb::dbNet_destroy $old_net
+  set old_net $next
+}
+
+# Leaf drivers
+# Below the trunk every register has one driver, a gate or a leaf buffer,
+# whose delay varies with its load and wire by up to 45 ps at SS.
+set drivers {}
+foreach inst [$block getInsts] {
+  if {[is_gate $inst]} {
+    set input [$inst findITerm CLK]
+    set output [$inst findITerm GCLK]
+  } elseif {[is_buffer $inst]} {
+    set input [$inst findITerm A]
+    set output [$inst findITerm Y]
+  } else {
+    continue
+  }
+  if {[$input getNet] eq "NULL" || [$output getNet] eq "NULL"} continue
+  if {[[$input getNet] getSigType] ne "CLOCK" || ![ungated [$input getNet]]} continue
+  set pins {}
+  foreach iterm [clock_loads [$output getNet]] {
+    if {[is_flop [$iterm getInst]] && [[$iterm getMTerm] getName] eq "CLK"} {
+      lappend pins [get_pins [[$iterm getInst] getName]/CLK]
+    }
+  }
+  if {[llength $pins]} {
+    lappend drivers [list $inst $pins]
+  }
+}
+
+estimate_parasitics -placement
+
+# Outliers moved on the trunk
+# A few drivers end far from the median, such as a gate copy of two or
+# three flops at the smallest size, which came out 55 ps early in a trial.
+# The twelve worst beyond 20 ps are each tried on the six nearest tree nets
+# whose arrival would correct them, and keep the one that brings their
+# registers nearest the median. Moving many more, by a wire-length estimate
+# instead of a timing update for each try, made the spread worse.
+set means [lsort -real [lmap driver $drivers {mean_of [lindex $driver 1]}]]
+set target [lindex $means [expr {[llength $means] / 2}]]
+set outliers {}
+foreach driver $drivers {
+  lassign $driver inst pins
+  set error [expr {[mean_of $pins] - $target}]
+  if {abs($error) > 20.0} {
+    lappend outliers [list [expr {abs($error)}] $error $inst $pins]
+  }
+}
+set outliers [lrange [lsort -real -decreasing -index 0 $outliers] 0 11]
+foreach outlier $outliers {
+  lassign $outlier size error inst pins
+  set input [expr {[is_gate $inst] ? [$inst findITerm CLK] : [$inst findITerm A]}]
+  set old_net [$input getNet]
+  set arrival [get_property [get_pins [$inst getName]/[[$input getMTerm] getName]] arrival_max_rise]
+  set wanted [expr {$arrival - $error}]
+  set nets [nearby_nets $input [expr {$wanted - 30.0}] [expr {$wanted + 30.0}] 6]
+  $input disconnect
+  lappend nets $old_net
+  set net [keep_best $input $nets "abs(\[mean_of [list $pins]\] - $target)"]
+  puts [format "%s from %s to %s, %.1f ps off the median before, %.1f after" [$inst getName] [$old_net getName] \
+    [$net getName] $error [expr {[mean_of $pins] - $target}]]
+}
+
+# Buffers left without a load by the moves
+set removed 1
+while {$removed} {
+  set removed 0
+  foreach inst [$block getInsts] {
+    if {![is_buffer $inst]} continue
+    set output [[$inst findITerm Y] getNet]
+    set input [[$inst findITerm A] getNet]
+    if {$input eq "NULL" || [$input getSigType] ne "CLOCK"} continue
+    if {$output eq "NULL" || [llength [clock_loads $output]] == 0} {
+      if {$output ne "NULL"} {
+        set tree_nets [lsearch -all -inline -not -exact $tree_nets $output]
+      }
+      puts "removed unloaded [$inst getName]"
+      odb::dbInst_destroy $inst
+      if {$output ne "NULL"} {
+        odb::dbNet_destroy $output
+      }
+      incr removed
+    }
+  }
+}
+estimate_parasitics -placement
+
 # AXI4-Lite branch
 # Behind the AXI4-Lite gate come two buffer levels, a register group's own
 # gate and two more levels, so that domain's registers were clocked some
@@ -353,14 +646,14 @@ puts [format "AXI4-Lite gate from %s, registers %.1f ps after the mean" [$net ge
 # input goes onto a tree net that only buffers separate from the clk port,
 # so that no macro sits behind a clock gate or shares a flop's leaf. Of the
 # nets whose driver arrives 70 to 170 ps ahead of the mean register arrival,
-# the four nearest are tried in turn and the one that gives the macro a lead
+# the eight nearest are tried in turn and the one that gives the macro a lead
 # closest to 60 ps is kept. That lead is the hold budget at the macro inputs.
 set macro_clock_lead 60.0
 set index 0
 foreach pin $macro_clock_pins {
   set macro [[$pin getInst] getName]
   set input [own_buffer $pin macro_clock_$index]
-  set nets [nearby_nets $pin [expr {$mean - 170}] [expr {$mean - 70}] 4]
+  set nets [nearby_nets $pin [expr {$mean - 170}] [expr {$mean - 70}] 8]
   set net [keep_best $input $nets {abs($mean - [get_property [get_pins $macro/clk] arrival_max_rise] - $macro_clock_lead)}]
   set mean [register_mean]
   puts [format "%s from %s, lead %.1f ps" $macro [$net getName] \

@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # Clock tree insertion delay, skew and macro clock lead at SS, TT and FF
-# Usage: [DB=<odb>] scripts/check_clock.sh
+# Usage: [DB=<odb>] [OUT=<folder>] [REFERENCE=<summary.txt>] scripts/check_clock.sh
 set -uo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
@@ -94,6 +94,62 @@ printf "$format" corner result seconds clk_regs clk_min mean max skew axil_regs 
 for row in "${rows[@]}"; do
   printf "$format" $row
 done
+
+# Skew target
+# The specification's clocking section sets the register skew of clk at SS
+# to at most 80 ps.
+skew_limit=${SKEW_LIMIT:-80}
+for row in "${rows[@]}"; do
+  read -r corner result seconds clk_registers clk_min clk_mean clk_max clk_skew rest <<<"$row"
+  [[ $corner == SS ]] || continue
+  if [[ ! $clk_skew =~ ^$number$ ]]; then
+    echo "check_clock: no clk skew at SS to hold to $skew_limit ps" >&2
+    failed=1
+  elif awk -v skew="$clk_skew" -v limit="$skew_limit" 'BEGIN { exit !(skew > limit) }'; then
+    echo "check_clock: clk register skew at SS is $clk_skew ps, over $skew_limit ps" >&2
+    failed=1
+  fi
+done
+
+# Figures of this run, and the comparison with a reference run
+# REFERENCE names the summary of another database, such as the base of an
+# ECO whose tree is frozen. Each insertion and skew figure of both clocks
+# must then lie within TOLERANCE ps (2 unless set) of the reference's.
+summary=$OUT/summary.txt
+printf '%s\n' "${rows[@]}" >"$summary"
+if [[ -n ${REFERENCE:-} ]]; then
+  tolerance=${TOLERANCE:-2}
+  if [[ ! -f $REFERENCE ]]; then
+    echo "check_clock: reference summary $REFERENCE is missing" >&2
+    failed=1
+  else
+    echo
+    echo "against $REFERENCE, tolerance $tolerance ps"
+    names=(clk_min clk_mean clk_max clk_skew axil_min axil_mean axil_max axil_skew)
+    for corner in SS TT FF; do
+      here=$(awk -v c=$corner '$1 == c { print $5, $6, $7, $8, $10, $11, $12, $13 }' "$summary")
+      there=$(awk -v c=$corner '$1 == c { print $5, $6, $7, $8, $10, $11, $12, $13 }' "$REFERENCE")
+      read -r -a a <<<"$here"
+      read -r -a b <<<"$there"
+      if ((${#a[@]} != 8 || ${#b[@]} != 8)); then
+        echo "check_clock: $corner: no complete row to compare" >&2
+        failed=1
+        continue
+      fi
+      for i in "${!names[@]}"; do
+        if [[ ! ${a[i]} =~ ^$number$ || ! ${b[i]} =~ ^$number$ ]]; then
+          echo "check_clock: $corner ${names[i]}: '${a[i]}' against '${b[i]}' is not a figure" >&2
+          failed=1
+        elif awk -v x="${a[i]}" -v y="${b[i]}" -v t="$tolerance" 'BEGIN { d = x - y; if (d < 0) d = -d; exit !(d > t) }'; then
+          echo "check_clock: $corner ${names[i]} ${a[i]} against ${b[i]} ps, over $tolerance ps apart" >&2
+          failed=1
+        else
+          printf '%-3s %-10s %7s %7s\n' "$corner" "${names[i]}" "${a[i]}" "${b[i]}"
+        fi
+      done
+    done
+  fi
+fi
 
 if ((failed)); then
   echo "check_clock: FAIL" >&2

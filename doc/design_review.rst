@@ -5,7 +5,10 @@ The plan was reviewed before design work by reading it against the
 requirements and working concrete cases through it. Each row gives the
 failing case that was shown, its severity, the fix now in the specification
 and the bench run or flow run that covers it. Rows R11 to R15 come from a
-second review of the plan, after the first RTL was written.
+second review of the plan, after the first RTL was written. Rows C1 to C6
+come from a review of the new clock tree of release 1.1 (the clocking and
+floorplan sections only, with the requirements), before its first routed
+run.
 
 .. list-table::
    :header-rows: 1
@@ -137,3 +140,59 @@ second review of the plan, after the first RTL was written.
        load of their output register in the same cycle. These paths stay in
        the port budgets.
      - bench run ``test=stress``; sign-off timing of the ready ports
+   * - C1
+     - The ``s_axil_aclken`` capture register, a free register that may sit
+       on an early leaf, has only about 24 ps for wire and setup if the
+       port takes the AXI4-Lite budget of 1,060 ps.
+     - high
+     - Not a fault of the tree: the port has the stream budget of 470 ps
+       (Ports), which the clocking sections did not repeat. The capture
+       register then has over 600 ps.
+     - sign-off timing of the ports (``[[timing.port]]``), run route-11
+   * - C2
+     - The skew target did not follow from the levels given: the gate
+       stage spans at least 62 ps in the level table, not 40 ps, and the
+       placement spread of 77 ps plus 12 ps of routing exceeds 80 ps.
+     - medium
+     - The derivation now takes the stage spreads from the level table
+       and the routed skew from run route-11. Where the routed figure is
+       over 80 ps the target stays open in the pending list.
+     - ``make check-clock`` on run route-11 (fails above 80 ps at SS)
+   * - C3
+     - The macros' 60 ps lead is counted from the mean register, but a
+       macro input driven by a register on the earliest leaf (316 ps) sees
+       a lead of about 21 ps at SS and less at FF with OCV, so the macro
+       inputs need hold buffers that the plan did not count.
+     - medium
+     - The lead is a target against the mean only. Hold at the macro
+       inputs is repaired with delay cells like every other endpoint, and
+       the cell report counts the hold buffers on macro inputs.
+     - sign-off hold at SS, TT and FF; hold buffers on macro inputs in run
+       route-11
+   * - C4
+     - Slew after a reroute is repaired on global-route parasitics only.
+       The worst pin was 26 ps worse extracted than on the global route,
+       so a reroute whose paths differ can break the 320 ps limit unseen
+       until sign-off.
+     - medium
+     - The routed repair stage reports slew and capacitance on its own
+       extracted wires at SS, TT and FF and repairs inside the 10% margin
+       before the GDS is written.
+     - open: the stage's extracted slew check is not yet in the flow
+   * - C5
+     - The routed repair stage routes every wire again after its hold
+       sessions and writes the GDS without timing the result, so a buffer
+       added at FF can break SS setup, and the route can move hold by
+       several ps.
+     - medium
+     - The stage's check pass runs again on its own result and the stage
+       fails on any setup or hold slack below zero.
+     - open: the second check pass is not yet in the flow; sign-off times
+       every routed database
+   * - C6
+     - The insertion delay derivation did not add up: 80 ps to the root
+       already holds two repeaters, and the sum gives 320 to 360 ps with
+       340 ps for the mean, not 360 ps.
+     - low
+     - The derivation now gives the arrivals of the level table.
+     - run tree-1 (level table); ``make check-clock`` on run route-11

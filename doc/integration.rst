@@ -300,6 +300,32 @@ macro pin and no macro drives an output, so the macros enter the models
 only through their clock pins on the tree. The typical view also gives the
 load of those pins in the SS and FF models.
 
+Equivalence to the RTL
+----------------------
+
+Sign-off's ``rtl`` check compares the final netlist with the RTL in
+function mode, with ``scan_en`` held at 0 and the scan ports left out. It
+proves each compare point with a SAT solver and falls back on random
+simulation for any point that the solver leaves undecided.
+
+=========  ==================================  ==================================  =======
+Revision   Proved equal to the RTL             Rests on simulation                 Run
+=========  ==================================  ==================================  =======
+Base       every port, output, clock, reset    the next state of                   route-8
+           and macro input, and the next       ``registers.transfer_bytes[1]``
+           state of 11,403 of the 11,404
+           registers
+I/O ECO    the same                            the same register                   route-8
+=========  ==================================  ==================================  =======
+
+The one register that is not proved holds bit 1 of the number of bytes in
+the last output beat, which ``BYTE_COUNT`` adds up. The other four bits of
+that count are proved. For this bit the check found no difference in 64
+random runs of 20,000 cycles, and the bench, which reads ``BYTE_COUNT``
+after every batch of cases, passes on the final netlist in gate-level
+simulation. The bit is left to simulation because of the solver's limit,
+not because of a known difference.
+
 Not provided
 ------------
 

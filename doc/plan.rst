@@ -337,31 +337,94 @@ shift mode ``scan_en`` is 1, every gate is open and the whole design runs on
 Clock tree
 ----------
 
-The tree is built after placement from ``clk`` with LVT buffers, whose
-delay is sized for M5 wires. Leaf clusters are at most 20 um across, which
-keeps the clock pin slew under the 60 ps that sign-off allows at TT. The
-260 clock gates hang on one subtree and each gated branch gets a subtree of
-its own below its gate. The tree builder's latency balancer adds delay
-buffers ahead of the free registers' subtree, so that they end near the
-gated ones. It also puts a chain of about 17 delay buffers ahead of the
-AXI4-Lite gate, which would clock that domain some 500 ps after the rest,
-so the flow takes that chain out again.
+Every register sits exactly one cell below a single trunk from ``clk``.
+That cell is a clock gate, or, for the 499 registers without an enable, a
+leaf buffer. The trunk is built after placement by the tree builder with
+LVT buffers sized for M5 wires, and its only sinks are the gates and the
+free registers. No gate has a subtree of its own, except the AXI4-Lite
+gate.
 
-Three corrections follow in the same stage, so that every later stage
-starts from a legal tree:
+Before the trunk is built, each gate is copied by location. The flops
+behind a gate are split in halves along the longer side of their bounding
+box until a group holds at most 20 flops within 30 um (half perimeter).
+Each group then gets its own copy of the gate at its centre, with the same
+enable and test enable. The netlist's 261 gates become 860 this way. A
+FIFO entry of 128 flops, for example, becomes nine or ten gates, most of
+16 flops, and a lane's descriptor of 66 flops spread along the lane
+becomes eleven gates of 2 to 17 flops (run tree-1). Each gate is sized by its load: ICGx1
+for up to 3 flops, x2 up to 6, x3 up to 10, x4 up to 14 and x5 above. The
+AXI4-Lite gate keeps one instance because ``axil_clk`` is defined on its
+output, and the builder gives it a subtree of its own that reaches that
+domain's register groups and their gates.
 
-* The builder leaves a few flops of each tree outside every cluster and
-  hangs them on a trunk net of 60 to 110 um. Each is moved to the nearest
-  leaf net of its own tree.
-* A gate whose few flops are spread along a lane (a lane's descriptor or
-  tail registers) gets a leaf net of over 100 um. Every leaf net that spans
-  more than 50 um is split into groups of flops within 20 um, each behind a
-  buffer of its own.
-* Behind the AXI4-Lite gate come two buffer levels, a register group's own
-  gate and two more levels, so that domain would be about 90 ps late. The
-  gate gets its own buffer on an early tree net, chosen by measurement so
-  that the mean arrival of the AXI4-Lite registers matches that of the main
-  registers.
+Levels
+~~~~~~
+
+The ``clk`` pin is in the south-west corner and the trunk's root is at the
+centre of the die, so a register's clock passes seven cells. The arrivals
+below are at SS with placement parasitics, on the trial tree of run tree-1.
+
+=====  ==========================================  =======================
+Level  Cell                                        Arrival at its output
+=====  ==========================================  =======================
+1, 2   two BUFx6f repeaters on the 130 um from     79 ps
+       the pin to the root
+3      root, BUFx12 at the centre                  130 ps
+4, 5   two levels of the H-tree, BUFx12            181 ps, 232 ps
+6      cluster buffer, BUFx8 for up to 16 gates    290 to 305 ps
+       or 20 flops within 20 um
+7      gate or leaf buffer                         316 to 393 ps at the
+                                                   registers
+=====  ==========================================  =======================
+
+The insertion delay is the sum of these levels. The two repeaters bring
+the clock from the pin to the root, which it reaches at about 88 ps. The
+root and the two H-tree levels take about 50 ps each, to 232 ps at the
+cluster buffers. A cluster buffer with its load and wire takes 55 to
+75 ps, and a gate 25 to 65 ps. The mean register arrives at 362 ps at SS,
+against 415 ps on the previous tree, which had two buffer levels below
+every gate and delay buffers ahead of the gates to balance them (run
+tree-1).
+
+The skew follows from the same levels. The last cell's delay varies most,
+by about 40 ps: a gate of one flop at ICGx1 takes about 25 ps, a gate of
+20 flops at ICGx5 about 65 ps. The cluster buffers add about 20 ps with a
+fan-out of 4 to 17, and the H-tree about 10 ps. After the corrections
+below, the registers of trial h arrive over 76.7 ps at placement, and in
+run route-8 routing added 12 ps to the placement span (106 to 118 ps). The
+release's target is 80 ps at SS on the routed database, which ``make
+check-clock`` holds. It leaves little for routing, so the gate stage's
+spread is the one to narrow if a routed run misses it.
+
+Corrections
+~~~~~~~~~~~
+
+Four corrections follow in the same stage, so that every later stage
+starts from a balanced tree:
+
+* The builder leaves a few flops and gates outside every cluster and hangs
+  them on a trunk net a buffer level higher, where they come out about
+  65 ps early. Each is moved to the nearest leaf net of its own kind with
+  room, up to 20 flops or 16 gates.
+* A leaf of free flops that takes such far flops can span 90 um. Every leaf
+  net that spans more than 50 um is split into groups of flops within
+  20 um, and each group except the one nearest the leaf buffer gets a
+  buffer of its own, fed from the leaf buffer's own input. The split flops
+  keep the depth of every other leaf.
+* The builder balances the free registers' subtree against the gates as
+  if a gate had no delay, so those registers came out about 40 ps early.
+  The subtree's root is moved to the trunk net that brings both means
+  closest together.
+* The 40 gates and leaf buffers whose registers lie more than 20 ps from
+  the median driver are each tried on the four nearest trunk nets whose
+  arrival would correct them, and keep the best. A gate that is clocked
+  early also shortens its enable path, which is the block's worst setup
+  path.
+
+Behind the AXI4-Lite gate come two buffer levels and, for most of its
+registers, a register group's own gate. The gate gets its own buffer on an
+early trunk net, chosen by measurement so that the mean arrival of the
+AXI4-Lite registers matches that of the main registers.
 
 The macros are clocked about 60 ps ahead of the registers, which is the hold
 budget at their inputs. Their clock pins are taken off ``clk`` before the
@@ -543,6 +606,15 @@ and the power grid has no rail, strap or via below M5 inside it.
 Input stream pins are on the west edge between the rows, output stream pins
 on the upper half of the east edge, and AXI4-Lite, clock, resets, scan and
 ``irq`` on the south edge. Signals route on M2 to M7.
+
+The clock enters at the ``clk`` pin in the south-west corner, about
+130 um of wire from the trunk's root at the centre of the die, and the
+trunk fans out from there as an H-tree over the middle band and both macro
+rows. Each copy of a clock gate is placed at the centre of the flops that
+it clocks, so the copies sit inside their register banks, nine or ten
+along each FIFO entry's flops. A gate that needs no copy stays where
+placement put it, between its flops and its enable logic. The macros'
+clock buffers sit beside their clock pins in the lane channels.
 
 The I/O ECO revision moves the 155 output stream pins, ``m_axis_tready``
 included, to the north edge on M5, between the halo of the north macro row

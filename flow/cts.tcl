@@ -549,9 +549,11 @@ estimate_parasitics -placement
 # Outliers moved on the trunk
 # A few drivers end far from the median, such as a gate copy of two or
 # three flops at the smallest size, which came out 55 ps early in a trial.
-# The twelve worst beyond 20 ps are each tried on the six nearest tree nets
+# The 40 worst beyond 20 ps are each tried on the four nearest tree nets
 # whose arrival would correct them, and keep the one that brings their
-# registers nearest the median. Moving many more, by a wire-length estimate
+# registers nearest the median. An early gate also shortens its enable
+# path: with only twelve moved, a gate 67 ps early took the worst setup
+# path at placement to +47.6 ps. Moving many more, by a wire-length estimate
 # instead of a timing update for each try, made the spread worse.
 set means [lsort -real [lmap driver $drivers {mean_of [lindex $driver 1]}]]
 set target [lindex $means [expr {[llength $means] / 2}]]
@@ -563,14 +565,14 @@ foreach driver $drivers {
     lappend outliers [list [expr {abs($error)}] $error $inst $pins]
   }
 }
-set outliers [lrange [lsort -real -decreasing -index 0 $outliers] 0 11]
+set outliers [lrange [lsort -real -decreasing -index 0 $outliers] 0 39]
 foreach outlier $outliers {
   lassign $outlier size error inst pins
   set input [expr {[is_gate $inst] ? [$inst findITerm CLK] : [$inst findITerm A]}]
   set old_net [$input getNet]
   set arrival [get_property [get_pins [$inst getName]/[[$input getMTerm] getName]] arrival_max_rise]
   set wanted [expr {$arrival - $error}]
-  set nets [nearby_nets $input [expr {$wanted - 30.0}] [expr {$wanted + 30.0}] 6]
+  set nets [nearby_nets $input [expr {$wanted - 30.0}] [expr {$wanted + 30.0}] 4]
   $input disconnect
   lappend nets $old_net
   set net [keep_best $input $nets "abs(\[mean_of [list $pins]\] - $target)"]

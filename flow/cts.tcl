@@ -73,6 +73,8 @@ proc clock_loads {net} {
   return $loads
 }
 
+# A net never takes its cell's name: the SPEF reader then takes a node of
+# the net for a pin of the cell and drops its parasitics.
 # The AXI4-Lite gate clocks register groups behind gates of their own, and
 # the SDC defines axil_clk on its output, so it keeps one instance.
 set copies 0
@@ -96,7 +98,7 @@ foreach inst [$block getInsts] {
     set y [expr {$y / [llength $group]}]
     if {$index > 0} {
       set copy [odb::dbInst_create $block [$inst getMaster] clock_gate_copy_$copies]
-      set net [odb::dbNet_create $block clock_gate_copy_$copies]
+      set net [odb::dbNet_create $block gated_clock_copy_$copies]
       $net setSigType CLOCK
       foreach pin {CLK ENA SE} {
         [$copy findITerm $pin] connect [[$inst findITerm $pin] getNet]
@@ -333,7 +335,7 @@ foreach net [$block getNets] {
   foreach entry [lrange $groups 1 end] {
     lassign $entry distance x y group
     set buffer [odb::dbInst_create $block $split_master leaf_split_$split_index]
-    set split_net [odb::dbNet_create $block leaf_split_$split_index]
+    set split_net [odb::dbNet_create $block leaf_split_clock_$split_index]
     $split_net setSigType CLOCK
     [$buffer findITerm A] connect $feed
     [$buffer findITerm Y] connect $split_net

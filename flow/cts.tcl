@@ -131,6 +131,18 @@ foreach inst [$block getInsts] {
     $inst swapMaster [[ord::get_db] findMaster $name]
   }
 }
+
+# Enable and test enable nets
+# The copies bring 600 more loads onto the gates' enable nets and onto the
+# scan_en tree that placement repair buffered for 261 gates. Unrepaired,
+# the copies' test enables saw 324 ps of slew at FF after routing against
+# the 320 ps limit (run route-11), so those nets are repaired again here.
+# The timer sees scan_en as a constant in function mode, and repair_design
+# skips constant nets, so the case analysis is lifted for that step.
+estimate_parasitics -placement
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin 20 -cap_margin 20
+set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 
 # Tree

@@ -217,3 +217,39 @@ buffers are those in the database at the stage reached.
      - 4,300
      - not reached
      - route-10.rst
+   * - tree-1
+     - 5a4bca4 to 7e7e507
+     - trials of the clock tree stage on the placed database, judged after the tree (SS, placement parasitics) and before routing; trial h spans 76.7 ps against 105.8 ps, with 753 tree cells against 2,995
+     - +47.6 (after ``13_cts_repair``, trial h)
+     - 0
+     - not reached
+     - not reached
+     - not reached
+     - 44,813 (trial h, ``14_hold_shift``)
+     - 1,610 (trial h, ``14_hold_shift``); 1,404 before routing with lower margins (trial i)
+     - not reached
+     - tree-1.rst
+   * - reroute-1
+     - 5a4bca4 (reroute-1.patch)
+     - trials of a routing round that keeps the clock wires and routes only the changed nets, on a copy of ``17_final.odb``; no try on the block converged (3 shorts left in the ECO trial, DRT-1231 in the repair trial)
+     - not reached
+     - not reached
+     - not reached
+     - 0
+     - 3 (ECO trial, try 2)
+     - not reached
+     - not reached
+     - not reached
+     - reroute-1.rst
+   * - route-11
+     - db562d6
+     - base GDS with the new tree (routed repair kept the database) and its whole sign-off: SIGNOFF FAIL on electrical (six gate copies' SE slew at FF, 324 ps) and record; register skew 87.0 ps at SS
+     - +98.6
+     - 0
+     - +5.5
+     - 0
+     - 0
+     - 47,040
+     - 3,691
+     - 7,522
+     - route-11.rst

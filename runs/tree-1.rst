@@ -74,6 +74,8 @@ f       as e, sizing once against the median, 182       205.3 / 390.3 / 426.7   
 g       as e, no sizing, outliers moved by estimate     284.6 / 377.8 / 419.7   135.1
 h       as e, no sizing, the twelve worst outliers      315.9 / 362.3 / 392.6    76.7
         each timed on six nets (commit db562d6)
+i       as h, the 40 worst, each timed on four nets     323.1 / 362.9 / 402.6    79.5
+        (commit 7e7e507)
 ======  ==============================================  ======================  =====
 
 Trial e also resized the port buffers on the inputs, which the sizing
@@ -96,18 +98,17 @@ In trial h the registers of ``clk`` pass seven cells::
     clkbuf_leaf_12_clk  BUFx8    out 303.6 ps   (17 gates)
     clock_gate_copy_20  ICGx1    out 359.9 ps
 
-========================================  ==========  ==========
-Figure (SS, placement parasitics)         before      trial h
-========================================  ==========  ==========
-register arrivals, min / mean / max (ps)  362 / 415   316 / 362
-                                          / 468       / 393
-span of the register arrivals             105.8 ps    76.7 ps
-clock gates                               261         860
-tree cells (buffers, dummy loads, gate    2,995       753
-copies)
-hold buffers after ``14_hold_shift``      2,067       1,610
-worst setup slack after ``13_cts_repair``  +91.6 ps   +47.6 ps
-========================================  ==========  ==========
+==========================================  ===========  ===========
+Figure (SS, placement parasitics)           before       trial h
+==========================================  ===========  ===========
+register arrivals, min / mean / max (ps)    362 / 415    316 / 362
+                                            / 468        / 393
+span of the register arrivals               105.8 ps     76.7 ps
+clock gates                                 261          860
+tree cells (buffers, dummy loads, copies)   2,995        753
+hold buffers after ``14_hold_shift``        2,067        1,610
+worst setup slack after ``13_cts_repair``   +91.6 ps     +47.6 ps
+==========================================  ===========  ===========
 
 Not yet good
 ------------
@@ -127,5 +128,51 @@ The enable's transition is slow because one OR3x1 drives the enables of
 several copies, which raises the gate's setup time from about 60 to 80 ps.
 The next trial moves the 40 worst drivers instead of twelve.
 
-The figures of this record are placement figures. The routed skew, power,
+Moving 40 drivers raised the worst setup path after ``13_cts_repair``
+from +47.6 to +62.8 ps (trial i), with the same gate copy's enable at the
+end, but widened the register span by 2.8 ps. The gate's registers are
+not late: the copy drives 20 flops over 30 um at ICGx5 and sits 110 ps
+ahead of them, which no move of the copy on the trunk can change. Setup
+at SS therefore still needs the release's +85.2 ps from the repair after
+the tree, whose margin is 20 ps.
+
+Hold margins
+------------
+
+With the new tree most hold buffers come from the margins, not from
+skew. On the global routes of trial h at FF in function mode, before the
+stage's repair, hold slack lay below 15 ps at 1,955 endpoints, of which
+92 were below 0, 66 between 0 and 5 ps, 629 between 5 and 10 ps and
+1,168 between 10 and 15 ps. 9,131 of the 10,534 endpoints within 20 ps of
+zero are scan inputs. A margin of 15 ps at that stage therefore buys
+about 1,800 buffers for endpoints that already hold. We took trial i on
+through the stages before routing with the margins lowered: 0 ps for the
+placement stage at FF (was 8), and 5 ps for both global-route stages at
+FF (were 15 and 10). The shift-mode stage must come down with the
+function-mode one: with function mode at 5 ps and shift mode still at
+10 ps, the shift stage found 1,138 endpoints and added 1,108 buffers,
+against 35 and 59 at 5 ps.
+
+=================================  ===========  ===========  ===========
+Hold buffers before routing        release 1.0  trial h,     trial i,
+(``15_route_hold_shift``)          tree         old margins  new margins
+=================================  ===========  ===========  ===========
+``13_cts_repair`` (SS, 5 ps)       455          385          426
+``14_hold`` (FF)                   1,588        1,201        238
+``14_hold_shift`` (SS, 10 ps)      24           24           53
+``15_route_global``                1            0            29
+``15_route_hold`` (FF)             2,162        2,045        599
+``15_route_hold_shift`` (FF)       36           36           59
+in the database (cell report)      4,266        3,691        1,404
+placed cells without taps          49,715       47,040       44,746
+=================================  ===========  ===========  ===========
+
+The lower margins leave the endpoints that routing makes worse to the
+routed repair, which times them on the extracted wires of sign-off. In
+run route-1 the global-route parasitics read hold up to 15.7 ps better
+than the extracted wires at 99.9% of the endpoints, so some will fail
+after routing. That repair is only cheap once it routes just the changed
+nets, so the margins stay as they are in the flow until it does.
+
+The figures of this record come from the stages before routing. The routed skew, power,
 hold buffers and setup of this tree are those of run route-11.

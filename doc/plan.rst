@@ -475,7 +475,7 @@ netlist and the checks take.
 
 Three faults of the sessions before routing came to light on the way (run
 route-5). The first two are corrected in the flow since commit 0f20375
-(release 1.1, run route-8); the third is not:
+(run route-8); the third is not:
 
 * The timer of the flow passed no clock through a clock gate whose test
   enable is held at 1, so the shift-mode sessions (``14_hold_shift`` and
@@ -490,7 +490,11 @@ route-5). The first two are corrected in the flow since commit 0f20375
   sessions now estimate the parasitics, read the SDC and estimate them
   again.
 * The chain order puts the latest leaf of the first band next to the
-  ``scan_in`` port (``scan_in[6]``, run route-4). Not changed.
+  ``scan_in`` port (``scan_in[6]``, run route-4). With the new tree it is
+  still the worst hold path at SS and TT, at +8.6 and +10.2 ps (run
+  route-11). It stays: the port's path is repaired like every other
+  endpoint and holds, while putting an earlier leaf first would add a hop
+  to a later leaf, which needs hold buffers, to every chain.
 
 With the first two corrected, the routed repair's check pass found one
 endpoint at -0.4 ps where route-4's had found -12.1 ps, the repair added
@@ -505,7 +509,7 @@ repair and in the I/O ECO's pin stage) repairs slew and capacitance on
 its own global route with the margins of ``flow/route_global.tcl``, 10%,
 before its detailed route. The clock nets and their drivers are held, and
 only the added and resized cells are legalized. This repair sees
-global-route parasitics only: in release 1.1 the worst signal pin,
+global-route parasitics only: in run route-8 the worst signal pin,
 ``_61561_/B``, ends at 314.1 ps at FF, 5.9 ps inside the limit, and no
 stage checks slew on the extracted wires before sign-off. A 20% margin
 stopped the resizer on the clock gates held with the tree (run route-9);
@@ -636,9 +640,12 @@ the core needs about 28,100 um2, which at 1.5:1 gives a core of
 (28,890 um2) with a margin of four rows around the core. This outline was
 fixed at RTL freeze, so the floorplan no longer follows the synthesized
 area. The planned 50,000 placed cells were an estimate. Scan, the clock
-tree, repair and about 4,200 hold buffers bring the design to about 49,600
-placed cells before detailed routing (run route-3), against 55,380 with the
-10,000 hold buffers of run route-1.
+tree, repair and about 4,200 hold buffers brought the design to about
+49,600 placed cells before detailed routing with the tree of release 1.0
+(run route-3), against 55,380 with the 10,000 hold buffers of run route-1.
+With the new tree of main, which has 860 gates and 753 tree cells in
+all, and 3,691 hold buffers, the routed design has 47,040 placed cells
+(run route-11).
 
 Each lane's macro pair takes 2 x 16.72 um plus a 12 um channel, 45.4 um. The
 north row of three lanes with 2 um gaps is 140 um long from 6 um in, which

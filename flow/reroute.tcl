@@ -47,7 +47,11 @@ global_route -congestion_iterations 100 -congestion_report_file $reroute_report.
 # own global route, with the margins of flow/route_global.tcl, before the
 # detailed route. The cells placed before stay where they are: only the
 # added and resized cells are legalized, and the clock tree's nets and
-# drivers are kept out of the repair.
+# buffers are kept out of the repair. The clock gates are not held: the
+# copies of the new tree sit on the scan_en and enable nets, and a held
+# gate stops the resizer from buffering those nets (RSZ-3006, runs route-9
+# and route-12). Every ICG is a dont-use cell of the session, so no gate
+# is resized, and no cell that the repair leaves alone moves.
 estimate_parasitics -global_routing
 set before_slew {}
 foreach inst [$block getInsts] {
@@ -58,7 +62,7 @@ foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} continue
   set objects [list $net]
   foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
+    if {[$iterm isOutputSignal] && ![string match ICG* [[[$iterm getInst] getMaster] getName]]} {
       lappend objects [$iterm getInst]
     }
   }

@@ -253,3 +253,15 @@ buffers are those in the database at the stage reached.
      - 3,691
      - 7,522
      - route-11.rst
+   * - route-12
+     - 1ef564b (route-12.patch)
+     - trial: hold margins 0 / 5 / 5 ps before routing and 5 ps in the routed repair; the check pass found 3 endpoints at -2.8 ps at FF, the repair added 108 buffers, and the reroute's slew repair stopped (RSZ-3006 on a gate copy's SE)
+     - +69.6 (routed repair's check, SS)
+     - 0
+     - -2.8 (check, FF)
+     - 0
+     - 0
+     - 44,827 (before routing)
+     - 1,442 (before routing)
+     - not reached
+     - route-12.rst

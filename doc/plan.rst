@@ -507,7 +507,7 @@ over the 320 ps slew limit, since nothing after the first global route
 repaired slew. So every reroute (``flow/reroute.tcl``, in the routed
 repair and in the I/O ECO's pin stage) repairs slew and capacitance on
 its own global route with the margins of ``flow/route_global.tcl``, 10%,
-before its detailed route. The clock nets and their drivers are held, and
+before its detailed route. The clock nets and the tree's buffers are held, and
 only the added and resized cells are legalized. This repair sees
 global-route parasitics only: in run route-8 the worst signal pin,
 ``_61561_/B``, ends at 314.1 ps at FF, 5.9 ps inside the limit, and no

@@ -32,7 +32,7 @@ run = IN=$(BUILD)/$(2).odb OUT=$(BUILD)/$(3).odb SDC=$(SDC) \
 hold_run = IN=$(BUILD)/$(2).odb OUT=$(BUILD)/$(3).odb SDC=$(4) \
       $(STAGE) $(3) "$(BUILD)/$(2).odb flow/$(1).tcl flow/timing_session.tcl flow/icg_liberty.py flow/routing.tcl flow/settings.tcl $(4)" \
       env CORNER=$(5) HOLD_MARGIN=$(6) LIBERTY_DIR=$(BUILD)/liberty $(OPENROAD) flow/$(1).tcl
-ROUTE_HOLD_MARGIN := 15
+ROUTE_HOLD_MARGIN := 5
 
 # The routed database that the GDS, the netlist and the own checks take
 FINAL    := 18_route_repair
@@ -99,7 +99,7 @@ cts_repair: restitch
 # Hold repair, one corner and mode a session: the function mode at FF, then
 # the shift mode at SS, where the AXI4-Lite inputs are tightest
 hold: cts_repair
-	@$(call hold_run,hold,13_cts_repair,14_hold,constraints/func.sdc,FF,8)
+	@$(call hold_run,hold,13_cts_repair,14_hold,constraints/func.sdc,FF,0)
 
 hold_shift: hold
 	@$(call hold_run,hold,14_hold,14_hold_shift,constraints/shift.sdc,SS,10)
@@ -117,7 +117,7 @@ route_hold: route_global
 
 # and in shift mode, where the AXI4-Lite inputs hold for no time
 route_hold_shift: route_hold
-	@$(call hold_run,route_hold,15_route_hold,15_route_hold_shift,constraints/shift.sdc,FF,10)
+	@$(call hold_run,route_hold,15_route_hold,15_route_hold_shift,constraints/shift.sdc,FF,5)
 
 route: route_hold_shift
 	@$(call run,route,15_route_hold_shift,16_route)

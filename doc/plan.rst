@@ -447,11 +447,19 @@ Hold is repaired one corner and mode at a time, because with two corners
 loaded the timer gives ``axil_clk`` its slow-corner latency at the fast
 corner too. The order is SS with setup, FF in function mode, SS in shift
 mode (where the AXI4-Lite inputs hold for no time from the mean arrival),
-and FF again on the global routes. The last one takes a 15 ps margin. In
-run route-1, global-route parasitics at FF read hold at most 15.7 ps better
-than the extracted wires for 99.9% of the endpoints, and every endpoint that
-failed sign-off read 10.5 ps or less there. Shift mode gets one more
-session at FF on the global routes.
+and FF again on the global routes. Shift mode gets one more session at FF
+on the global routes. The margins are 0 ps in the function-mode session at
+FF before routing, 10 ps in the shift-mode session at SS, and 5 ps in both
+sessions on the global routes. In run route-1, global-route parasitics at
+FF read hold at most 15.7 ps better than the extracted wires for 99.9% of
+the endpoints, which first set 15 ps there. With the new tree, run tree-1
+found 1,955 endpoints below 15 ps at FF on the global routes but only 92
+below zero, most of them scan inputs between leaves, so a 15 ps margin
+bought about 2,300 hold buffers for endpoints that hold after routing.
+With the margins above, the stages before routing placed 1,442 hold
+buffers (run route-12, against 3,691 in run route-11), and the routed
+repair below closes the few endpoints that the extracted wires put below
+zero.
 
 A stage on the routed database (``18_route_repair``) closes the last hold
 misses against the same parasitics and constraints as sign-off. Each mode
@@ -463,7 +471,7 @@ which the clock gates pass the clock when their test enable is held at 1.
 A check pass first times every mode and corner on one extraction of the
 stage's input. When no hold slack is below zero there, the stage keeps its
 input as it stands, wires and all. Otherwise each session repairs every
-endpoint below a 10 ps margin while the tree is held, and only when one
+endpoint below a 5 ps margin while the tree is held, and only when one
 is, and the stage then removes every signal wire and guide and routes the
 whole block again from a fresh global route on the repaired placement,
 because this router's detailed route over kept wires does not converge on

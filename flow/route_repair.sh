@@ -9,7 +9,7 @@
 # zero the input is copied. Otherwise each session repairs when an endpoint
 # is below the margin, and the routing round (flow/route_repair_route.tcl)
 # then routes the changed nets and fills, or copies the input when nothing
-# changed. The margin is HOLD_MARGIN ps, 10 unless set.
+# changed. The margin is HOLD_MARGIN ps, 5 unless set.
 set -eu
 in=$1
 out=$2
@@ -18,7 +18,7 @@ shift_sdc=$4
 here=$(dirname "$0")
 base=${out%.odb}
 openroad="openroad -no_init -threads ${THREADS:-8} -exit"
-margin=${HOLD_MARGIN:-10}
+margin=${HOLD_MARGIN:-5}
 
 # Sequential libraries whose clock gates pass the clock with a constant
 # enable (flow/icg_liberty.py)

@@ -130,10 +130,12 @@ gds: route_repair
 	@PRODUCT=$(BUILD)/$(FINAL).gds $(STAGE) $(FINAL)_gds "$(BUILD)/$(FINAL).def flow/gds.sh" flow/gds.sh $(BUILD) $(FINAL)
 
 # Hold repair on the routed database against extracted parasitics, at every
-# corner in both modes, and after any repair a route of every signal wire. Its
-# database is the final one.
+# corner in both modes, and after any repair a route of every signal wire with
+# the clock wires kept; slew and capacitance are checked on the extracted
+# wires at SS, TT and FF. Its database is the final one.
 ROUTE_REPAIR := flow/route_repair.sh flow/route_repair.tcl flow/timing_session.tcl flow/route_repair_route.tcl flow/extract.tcl \
-                flow/extract_session.tcl flow/icg_liberty.py flow/reroute.tcl flow/routing.tcl flow/open.tcl flow/settings.tcl
+                flow/extract_session.tcl flow/icg_liberty.py flow/reroute.tcl flow/route_slew.tcl flow/routing.tcl flow/open.tcl \
+                flow/settings.tcl
 
 route_repair: final
 	@$(STAGE) 18_route_repair "$(BUILD)/17_final.odb $(ROUTE_REPAIR) constraints/func.sdc constraints/shift.sdc" \

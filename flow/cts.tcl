@@ -560,12 +560,13 @@ foreach inst [$block getInsts] {
 
 estimate_parasitics -placement
 
-# Outliers moved on the trunk
+# Outliers
 # A few drivers end far from the median, such as a gate copy of two or
 # three flops at the smallest size, which came out 55 ps early in a trial.
-# The 40 worst beyond 20 ps are each tried on the four nearest tree nets
-# whose arrival would correct them, and keep the one that brings their
-# registers nearest the median. An early gate also shortens its enable
+# The 60 worst beyond 20 ps are corrected: an early one by delay buffers
+# (below), a late one by a move to the nearest of four tree nets whose
+# arrival would correct it, keeping the one that brings its registers
+# nearest the median. An early gate also shortens its enable
 # path: with only twelve moved, a gate 67 ps early took the worst setup
 # path at placement to +47.6 ps. Moving many more, by a wire-length estimate
 # instead of a timing update for each try, made the spread worse.
@@ -579,11 +580,59 @@ foreach driver $drivers {
     lappend outliers [list [expr {abs($error)}] $error $inst $pins]
   }
 }
-set outliers [lrange [lsort -real -decreasing -index 0 $outliers] 0 39]
+set outliers [lrange [lsort -real -decreasing -index 0 $outliers] 0 59]
+set delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+set delay_index 0
 foreach outlier $outliers {
   lassign $outlier size error inst pins
   set input [expr {[is_gate $inst] ? [$inst findITerm CLK] : [$inst findITerm A]}]
   set old_net [$input getNet]
+  if {$error < 0} {
+    # Early drivers get delay buffers at their input instead of a move.
+    # Most are gate copies of one to three flops at the smallest size, and
+    # in run route-12 moving them onto later leaf nets loaded those nets:
+    # five gates moved onto one leaf of 16 ICGx5 gates gave that leaf
+    # 113 ps of slew at SS, and its registers were the latest of the block.
+    # A buffer beside the gate adds its delay to this driver only. Up to
+    # two BUFx2 in series are tried, and the count that brings the
+    # driver's registers nearest the median is kept.
+    lassign [$input getAvgXY] found x y
+    set chain {}
+    set best_count 0
+    set best_error [expr {abs($error)}]
+    for {set count 1} {$count <= 2} {incr count} {
+      set feed [$input getNet]
+      set buffer [odb::dbInst_create $block $delay_master clock_delay_$delay_index]
+      set net [odb::dbNet_create $block clock_delay_net_$delay_index]
+      incr delay_index
+      $net setSigType CLOCK
+      [$buffer findITerm A] connect $feed
+      [$buffer findITerm Y] connect $net
+      $input disconnect
+      $input connect $net
+      $buffer setLocation [expr {$x - [um 1]}] $y
+      $buffer setPlacementStatus PLACED
+      lappend chain [list $buffer $feed $net]
+      estimate_parasitics -placement
+      set value [expr {abs([mean_of $pins] - $target)}]
+      if {$value < $best_error} {
+        set best_count $count
+        set best_error $value
+      }
+    }
+    while {[llength $chain] > $best_count} {
+      lassign [lindex $chain end] buffer feed net
+      $input disconnect
+      $input connect $feed
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $net
+      set chain [lrange $chain 0 end-1]
+    }
+    estimate_parasitics -placement
+    puts [format "%s: %d delay buffers, %.1f ps off the median before, %.1f after" [$inst getName] $best_count \
+      $error [expr {[mean_of $pins] - $target}]]
+    continue
+  }
   set arrival [get_property [get_pins [$inst getName]/[[$input getMTerm] getName]] arrival_max_rise]
   set wanted [expr {$arrival - $error}]
   set nets [nearby_nets $input [expr {$wanted - 30.0}] [expr {$wanted + 30.0}] 4]

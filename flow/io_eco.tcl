@@ -249,6 +249,10 @@ report_checks -path_delay max -from $stream_inputs -group_path_count 5 \
 
 # Routing round
 source [file join [file dirname [info script]] reroute.tcl]
+set report [open $base.rpt a]
+puts $report "routing round: [dict size $touched] nets changed, $attempts detailed routes, $violations violations,\
+  [dict size $clock_nets] clock nets kept, $clock_wires_moved of them moved"
+close $report
 
 # Fill and views
 filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R

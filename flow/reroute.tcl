@@ -2,20 +2,37 @@
 # The caller has removed the fillers, made its changes, legalized the new
 # cells and collected the nets to route again in touched (name to dbNet).
 #
-# On this block, a detailed route over kept wires does not converge: with
-# the guides of every net still in the database the router routes every net
-# again over its own old wires, and its first pass ended with 1,470,794
-# violations and 511 nets whose kept wires no longer met their pins (run
-# eco-trial-1, and run route-2 showed the same jump). Later trials (run
-# route-5) kept the wires of the unchanged nets with and without their
-# guides: 1,270 violations stayed through the second pass. So every signal
-# wire is routed again from a fresh global route, on the placement that the
-# caller leaves. This costs a full detailed route, about 95 minutes on 8
-# threads.
-
+# Every signal wire is routed again from a fresh global route, on the
+# placement that the caller leaves, while every clock net keeps its wires
+# and guides: the tree is frozen, so its wires stay as the base's detailed
+# route left them, and the clock figures of the round's database equal the
+# input's within the coupling to the new signal wires.
+#
+# On this block, a detailed route over kept signal wires does not converge:
+# with the guides of every net still in the database the router routes
+# every net again over its own old wires, and its first pass ended with
+# 1,470,794 violations and 511 nets whose kept wires no longer met their
+# pins (run eco-trial-1, and run route-2 showed the same jump). Later
+# trials (run route-5) kept the wires of the unchanged nets with and
+# without their guides: 1,270 violations stayed through the second pass.
+# Routing only the changed nets stopped on pins without access points on
+# untouched nets (DRT-1231) or left shorts (run reroute-1). So only the
+# clock wires are kept.
+#
+# The router reads the kept wires of the tree's non-default-rule nets
+# without their taper marks, so the short pin-access pieces, routed at the
+# default spacing, are checked at the rule's double spacing: some 1,270 M1
+# and M2 markers at the tree's pins (run route-5), which later passes clear
+# by routing clock nets again. With the rules off for the round, they did
+# not appear (run reroute-1). So the rules come off the clock nets for the
+# round and go back on afterwards. The signal wires routed in the round
+# then keep the default spacing to the tree's wires, not the rule's double
+# spacing; the clock figures of the round's database show the coupling.
 set reroute_report [file rootname $::env(OUT)]
 set attempts 0
 set violations 0
+set clock_nets {}
+set clock_wires_moved 0
 
 # Nothing changed, so the routed wires stand as they are.
 if {[dict size $touched] == 0} {
@@ -23,9 +40,111 @@ if {[dict size $touched] == 0} {
   return
 }
 
+# Clock nets: the CLOCK signal type, which the tree builder and the tree
+# stage give every net of the tree, or a clock pin on the net
+set clock_nets {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+  set clock [expr {[$net getSigType] eq "CLOCK"}]
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getSigType] eq "CLOCK"} {
+      set clock 1
+    }
+  }
+  if {$clock} {
+    dict set clock_nets [$net getName] $net
+  }
+}
+dict for {name net} $touched {
+  if {[dict exists $clock_nets $name]} {
+    error "net $name to route again is a clock net"
+  }
+}
+
+# Wire shapes of a net as the decoder reads them: layers, points and vias.
+# Rule changes are left out, since the router writes a net again without
+# its taper marks once its rule is taken off, with the same shapes.
+proc wire_shapes {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return ""
+  }
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set shapes {}
+  while {[set opcode [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
+    if {$opcode in [list $::odb::dbWireDecoder_PATH $::odb::dbWireDecoder_JUNCTION \
+                      $::odb::dbWireDecoder_SHORT $::odb::dbWireDecoder_VWIRE]} {
+      lappend shapes "path [[$decoder getLayer] getName]"
+    } elseif {$opcode == $::odb::dbWireDecoder_POINT} {
+      lappend shapes [$decoder getPoint]
+    } elseif {$opcode == $::odb::dbWireDecoder_POINT_EXT} {
+      lappend shapes [$decoder getPoint_ext]
+    } elseif {$opcode == $::odb::dbWireDecoder_TECH_VIA} {
+      lappend shapes "via [[$decoder getTechVia] getName]"
+    } elseif {$opcode == $::odb::dbWireDecoder_VIA} {
+      lappend shapes "via [[$decoder getVia] getName]"
+    } elseif {$opcode == $::odb::dbWireDecoder_RECT} {
+      lappend shapes rect
+    } elseif {$opcode == $::odb::dbWireDecoder_ITERM} {
+      lappend shapes "pin [[$decoder getITerm] getName]"
+    } elseif {$opcode == $::odb::dbWireDecoder_BTERM} {
+      lappend shapes "port [[$decoder getBTerm] getName]"
+    }
+  }
+  return $shapes
+}
+
+proc guide_boxes {net} {
+  set boxes {}
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    lappend boxes [list [[$guide getLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  return [lsort $boxes]
+}
+
+set clock_shapes {}
+set clock_guides {}
+set unrouted_clocks {}
+dict for {name net} $clock_nets {
+  dict set clock_shapes $name [wire_shapes $net]
+  dict set clock_guides $name [guide_boxes $net]
+  if {[$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    lappend unrouted_clocks $name
+  }
+}
+if {[llength $unrouted_clocks]} {
+  error "[llength $unrouted_clocks] clock nets have no wires to keep: [lrange $unrouted_clocks 0 9]"
+}
+
+# Clock nets whose wires or guides differ from those the round started with
+proc moved_clocks {} {
+  set moved {}
+  dict for {name net} $::clock_nets {
+    if {[wire_shapes $net] ne [dict get $::clock_shapes $name] ||
+        [guide_boxes $net] ne [dict get $::clock_guides $name]} {
+      lappend moved $name
+    }
+  }
+  return $moved
+}
+
+# Clock rules off for the round
+set clock_rules {}
+dict for {name net} $clock_nets {
+  set rule [$net getNonDefaultRule]
+  if {$rule ne "NULL"} {
+    lappend clock_rules $net $rule
+    $net setNonDefaultRule NULL
+  }
+}
+
+# Every signal wire and guide removed, the clock nets' kept
 set destroyed 0
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
+  if {[dict exists $clock_nets [$net getName]]} continue
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
@@ -33,7 +152,8 @@ foreach net [$block getNets] {
   }
   $net clearGuides
 }
-puts "nets changed: [dict size $touched], signal wires removed: $destroyed"
+puts "nets changed: [dict size $touched], signal wires removed: $destroyed,\
+  clock nets kept: [dict size $clock_nets], their rules taken off: [expr {[llength $clock_rules] / 2}]"
 
 source [file join [file dirname [info script]] routing.tcl]
 pin_access
@@ -109,7 +229,13 @@ incr attempts
 detailed_route -output_drc $reroute_report.drc -droute_end_iter 64 -verbose 1
 
 set violations [drt::detailed_route_num_drvs]
-puts "detailed route: $violations violations"
+set moved_clock_nets [moved_clocks]
+set clock_wires_moved [llength $moved_clock_nets]
+foreach {net rule} $clock_rules {
+  $net setNonDefaultRule $rule
+}
+puts "detailed route: $violations violations; clock nets kept [dict size $clock_nets],\
+  whose wires or guides moved $clock_wires_moved: [lrange $moved_clock_nets 0 9]"
 if {$violations != 0} {
   error "detailed route left $violations violations, see $reroute_report.drc"
 }

@@ -10,6 +10,16 @@
 # is below the margin, and the routing round (flow/route_repair_route.tcl)
 # then routes the changed nets and fills, or copies the input when nothing
 # changed. The margin is HOLD_MARGIN ps, 5 unless set.
+#
+# Slew and capacitance are checked on the same extractions at SS, TT and
+# FF in function mode with scan_en free (flow/route_slew.tcl). A pin over
+# its limit on the input starts the repair as a hold miss does; the repair
+# then ends with slew sessions that repair every pin within 10% of its
+# limit, before the one routing round. The stage's own database is
+# extracted and checked once more at the end, and a pin over its limit
+# there stops the stage. A pin within the margin but under the limit on a
+# kept input is reported, not repaired, since a repair costs a route of
+# every signal wire.
 set -eu
 in=$1
 out=$2
@@ -65,11 +75,41 @@ for mode in func shift; do
   done
 done
 
+# Slew and capacitance on the same extraction
+slew_check() {
+  db=$1
+  spef=$2
+  label=$3
+  fail=$4
+  for corner in SS TT FF; do
+    over_file=${base}_${label}_${corner}.over
+    rm -f "$over_file"
+    echo "== slew and capacitance, $label at $corner"
+    IN=$db OUT=${base}_${label}_${corner}.odb SDC=$func_sdc CORNER=$corner SPEF=$spef \
+      LIBERTY_DIR=$liberty TOUCHED=/dev/null LABEL="$label $corner" CHECK_ONLY=1 OVER_FILE=$over_file \
+      FAIL_OVER=$fail $openroad "$here/route_slew.tcl"
+    cat "${base}_${label}_${corner}.rpt" >> "$base.rpt"
+    over=$(cat "$over_file")
+    case $over in
+      ''|*[!0-9]*) echo "route_repair: $over_file holds '$over', not a count" >&2; exit 1 ;;
+    esac
+    if [ "$over" != 0 ]; then
+      slew_over=1
+    fi
+  done
+}
+slew_over=0
+slew_check "$in" "$check_spef" slew_check 0
+if [ $slew_over = 1 ]; then
+  misses=1
+fi
+
 if [ $misses = 0 ]; then
   echo "== no hold slack below zero in any mode or corner: the input is kept"
   echo "check: no hold slack below zero; no repair, the input is kept" >> "$base.rpt"
   IN=$in START=$in SDC=$func_sdc TOUCHED=$touched OUT=$out $openroad "$here/route_repair_route.tcl"
   rm -f ${base}_check_*.odb
+  echo "slew final: the input is kept, so the slew check figures above are the stage's" >> "$base.rpt"
   exit 0
 fi
 
@@ -97,7 +137,32 @@ for mode in func shift; do
   done
 done
 
+# Slew sessions: pins within 10% of their limit, one corner a session
+for corner in SS TT FF; do
+  count=$(wc -l < "$touched")
+  if [ "$count" != "$lines" ]; then
+    spef=${base}_slew_${corner}.spef
+    echo "== extraction of $current"
+    IN=$current SPEF=$spef $openroad "$here/extract_session.tcl"
+    lines=$count
+  fi
+  next=${base}_slew_${corner}.odb
+  echo "== slew and capacitance repair at $corner"
+  IN=$current OUT=$next SDC=$func_sdc CORNER=$corner SPEF=$spef LIBERTY_DIR=$liberty \
+    TOUCHED=$touched LABEL="slew repair $corner" $openroad "$here/route_slew.tcl"
+  cat "${next%.odb}.rpt" >> "$base.rpt"
+  # A session with nothing within the margin writes the database unchanged
+  current=$next
+done
+
 sort -u -o "$touched" "$touched"
 echo "== routing round, $(wc -l < "$touched") nets"
 IN=$current START=$in SDC=$func_sdc TOUCHED=$touched OUT=$out $openroad "$here/route_repair_route.tcl"
-rm -f ${base}_func_*.odb ${base}_shift_*.odb
+rm -f ${base}_func_*.odb ${base}_shift_*.odb ${base}_slew_*.odb ${base}_check_*.odb
+
+# Slew and capacitance on the extracted wires of the stage's database
+final_spef=${base}_final.spef
+echo "== extraction of $out"
+IN=$out SPEF=$final_spef $openroad "$here/extract_session.tcl"
+slew_over=0
+slew_check "$out" "$final_spef" slew_final 1

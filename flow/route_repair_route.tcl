@@ -45,5 +45,6 @@ write_def $base.def
 write_verilog $base.v
 save
 set report [open $base.rpt a]
-puts $report "routing round: [dict size $touched] nets, $attempts attempts, $violations violations"
+puts $report "routing round: [dict size $touched] nets changed, $attempts detailed routes, $violations violations,\
+  [dict size $clock_nets] clock nets kept, $clock_wires_moved of them moved"
 close $report

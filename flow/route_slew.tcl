@@ -1,0 +1,206 @@
+# Slew and capacitance on the extracted wires of the routed database, one
+# corner a session (flow/route_repair.sh)
+#
+# The session reads the database and the SPEF that flow/extract_session.tcl
+# wrote from it, as the hold sessions do. Pins within the margin of their
+# limit (10%, as in the flow's repair stages) are repaired with the clock
+# tree held, unless CHECK_ONLY is set.
+# Environment: IN, OUT, SDC, CORNER, SPEF, LIBERTY_DIR, TOUCHED (a file to
+# which the nets to route again are appended), LABEL; for a session that
+# only reports and writes no database, CHECK_ONLY and OVER_FILE (the count
+# of pins over their limit is written there), and FAIL_OVER, 1 to stop the
+# session when a pin is over its limit.
+
+source [file join [file dirname [info script]] timing_session.tcl]
+read_spef $::env(SPEF)
+read_sdc $::env(SDC)
+read_spef $::env(SPEF)
+
+# Hold in the mode's own constraints, read before the case analysis comes
+# off: the function mode holds scan_en at 0, and the timer checks no limit
+# on a constant net, so the limits are checked without it.
+set hold [expr {[sta::worst_slack_cmd min] * 1e12}]
+unset_case_analysis [get_ports scan_en]
+
+set margin 10
+set base [file rootname $::env(OUT)]
+
+# Worst pin against its limit, in ps and fF, and the share of the limit
+# left. The timer gives these in the design's units, unlike slack. A
+# missing limit stops the session, since the check would pass on nothing.
+proc limits {} {
+  set time_scale [sta::unit_scale time]
+  set cap_scale [sta::unit_scale capacitance]
+  set slew_slack [sta::max_slew_check_slack]
+  set slew_limit [sta::max_slew_check_limit]
+  set cap_slack [sta::max_capacitance_check_slack]
+  set cap_limit [sta::max_capacitance_check_limit]
+  foreach value [list $time_scale $cap_scale $slew_slack $slew_limit $cap_slack $cap_limit] {
+    if {![string is double -strict $value]} {
+      error "no slew or capacitance figure: $value"
+    }
+  }
+  set slew_limit [expr {$slew_limit * $time_scale * 1e12}]
+  set slew_slack [expr {$slew_slack * $time_scale * 1e12}]
+  set cap_limit [expr {$cap_limit * $cap_scale * 1e15}]
+  set cap_slack [expr {$cap_slack * $cap_scale * 1e15}]
+  if {!($slew_limit > 0.0 && $slew_limit < 1e6) || !($cap_limit > 0.0 && $cap_limit < 1e6)} {
+    error "no usable slew or capacitance limit: $slew_limit ps, $cap_limit fF"
+  }
+  return [list [expr {$slew_limit - $slew_slack}] $slew_limit [expr {100.0 * $slew_slack / $slew_limit}] \
+            [expr {$cap_limit - $cap_slack}] $cap_limit [expr {100.0 * $cap_slack / $cap_limit}]]
+}
+
+proc summary {label figures} {
+  lassign $figures slew slew_limit slew_left cap cap_limit cap_left
+  format "%s %s: max slew %.1f ps against %.1f ps (%.1f%% left), max capacitance %.2f fF against %.2f fF (%.1f%% left), %d slew and %d capacitance violations; hold worst %.1f ps" \
+    $::env(LABEL) $label $slew $slew_limit $slew_left $cap $cap_limit $cap_left \
+    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] $::hold
+}
+
+set figures [limits]
+set report [open $base.rpt w]
+puts $report [summary [expr {[info exists ::env(CHECK_ONLY)] ? "checked" : "before"}] $figures]
+report_check_types -max_slew -max_capacitance -digits 1 > $base.slew
+report_check_types -max_slew -max_capacitance -violators -digits 1 >> $base.slew
+lassign $figures slew slew_limit slew_left cap cap_limit cap_left
+set inside [expr {$slew_left < $margin || $cap_left < $margin}]
+
+# Check only: the count of pins over their limit goes to OVER_FILE, and
+# with FAIL_OVER set such a pin stops the stage. A pin within the margin is
+# reported.
+if {[info exists ::env(CHECK_ONLY)]} {
+  set over [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+  if {$inside} {
+    puts $report "$::env(LABEL): a pin is within $margin% of its limit, $over over it (see [file tail $base.slew])"
+  }
+  close $report
+  set output [open $::env(OVER_FILE) w]
+  puts $output $over
+  close $output
+  if {$over && $::env(FAIL_OVER)} {
+    error "$over slew or capacitance violations, see $base.slew"
+  }
+  exit
+}
+
+# Nothing within the margin
+if {!$inside} {
+  close $report
+  save
+  exit
+}
+
+# Clock tree held
+# As in flow/route_repair.tcl, the flags go on the database objects and the
+# stage stops if a tree cell changes all the same.
+proc clock_drivers {} {
+  set drivers {}
+  foreach net [$::block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set inst [$iterm getInst]
+        dict set drivers [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+      }
+    }
+  }
+  return $drivers
+}
+set tree [clock_drivers]
+# The clock gates are not held: the tree's gate copies sit on the scan_en
+# and enable nets, and a held gate stops the resizer from buffering those
+# nets (RSZ-3006, as in runs route-9 and route-12). Every ICG is a dont-use
+# cell of the session, so no gate is resized, and the stage stops below if
+# a tree cell changed all the same.
+set kept {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set objects [list $net]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && ![string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      lappend objects [$iterm getInst]
+    }
+  }
+  foreach object $objects {
+    if {![$object isDoNotTouch]} {
+      $object setDoNotTouch 1
+      lappend kept $object
+    }
+  }
+}
+
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+
+# Repair
+remove_fillers
+repair_design -slew_margin $margin -cap_margin $margin
+foreach object $kept {
+  $object setDoNotTouch 0
+}
+
+# Legal placement of the new and resized cells only
+set frozen {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [$inst getPlacementStatus] eq "PLACED" &&
+      [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend frozen $inst
+  }
+}
+detailed_placement
+foreach inst $frozen {
+  $inst setPlacementStatus PLACED
+}
+global_connect
+check_placement -verbose
+
+if {[clock_drivers] ne $tree} {
+  error "slew repair changed the clock tree"
+}
+
+# Changes
+set added 0
+set resized 0
+set moved 0
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name]} {
+    lassign [dict get $before $name] master location orient
+    if {$master ne [[$inst getMaster] getName]} {
+      incr resized
+    } elseif {$location ne [$inst getLocation] || $orient ne [$inst getOrient]} {
+      incr moved
+    } else {
+      continue
+    }
+  } else {
+    incr added
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      if {[$net getSigType] eq "CLOCK"} {
+        error "[$inst getName] changed on clock net [$net getName]"
+      }
+      dict set touched [$net getName] 1
+    }
+  }
+}
+puts $report "$::env(LABEL): cells added $added, resized $resized, moved $moved; nets to route again [dict size $touched]"
+if {$added + $resized + $moved == 0} {
+  puts $report "$::env(LABEL): within the $margin% margin, but the repair changed no cell"
+}
+close $report
+
+set output [open $::env(TOUCHED) a]
+foreach name [dict keys $touched] {
+  puts $output $name
+}
+close $output
+save

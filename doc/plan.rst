@@ -390,8 +390,9 @@ The skew follows from the same levels. The last cell's delay varies most,
 by about 40 ps: a gate of one flop at ICGx1 takes about 25 ps, a gate of
 20 flops at ICGx5 about 65 ps. The cluster buffers add about 20 ps with a
 fan-out of 4 to 17, and the H-tree about 10 ps. After the corrections
-below, the registers of trial h arrive over 76.7 ps at placement, and in
-run route-8 routing added 12 ps to the placement span (106 to 118 ps). The
+below, the registers arrive over 62.6 ps at placement (run tree-2, trial
+b), and routing has added 7 to 12 ps to the placement span (route-8: 106
+to 118 ps; route-12: 78.5 to 85.8 ps). The
 release's target is 80 ps at SS on the routed database, which ``make
 check-clock`` holds. It leaves little for routing, so the gate stage's
 spread is the one to narrow if a routed run misses it.
@@ -415,11 +416,17 @@ starts from a balanced tree:
   if a gate had no delay, so those registers came out about 40 ps early.
   The subtree's root is moved to the trunk net that brings both means
   closest together.
-* The 40 gates and leaf buffers whose registers lie more than 20 ps from
-  the median driver are each tried on the four nearest trunk nets whose
-  arrival would correct them, and keep the best. A gate that is clocked
-  early also shortens its enable path, which is the block's worst setup
-  path.
+* The 60 gates and leaf buffers whose registers lie furthest beyond 20 ps
+  from the median driver are corrected. An early one, most often a gate
+  copy of one to three flops at ICGx1, gets one or two BUFx2 beside it at
+  its clock input, whichever count brings its registers nearest the
+  median. A late one is tried on the four nearest trunk nets whose arrival
+  would correct it, and keeps the best. Early gates were first moved to
+  later leaf nets as well, but each move loaded its new leaf: five small
+  gates on one leaf of 16 ICGx5 gates gave that leaf 113 ps of slew, and
+  its registers became the latest of the block (run tree-2). A gate that
+  is clocked early also shortens its enable path, which is the block's
+  worst setup path.
 
 Behind the AXI4-Lite gate come two buffer levels and, for most of its
 registers, a register group's own gate. The gate gets its own buffer on an
@@ -461,25 +468,45 @@ buffers (run route-12, against 3,691 in run route-11), and the routed
 repair below closes the few endpoints that the extracted wires put below
 zero.
 
-A stage on the routed database (``18_route_repair``) closes the last hold
-misses against the same parasitics and constraints as sign-off. Each mode
-and corner gets a session of its own on wires extracted with the
-platform's via resistances, in a session that writes no database. Each
-session reads the SDC after the SPEF, so that the port budgets count from
-the mean arrival with the wires loaded, and reads sequential libraries in
-which the clock gates pass the clock when their test enable is held at 1.
-A check pass first times every mode and corner on one extraction of the
-stage's input. When no hold slack is below zero there, the stage keeps its
-input as it stands, wires and all. Otherwise each session repairs every
-endpoint below a 5 ps margin while the tree is held, and only when one
-is, and the stage then removes every signal wire and guide and routes the
-whole block again from a fresh global route on the repaired placement,
-because this router's detailed route over kept wires does not converge on
-this block (runs route-2, eco-trial-1 and the trials of run route-5). The
-margin is there because that route moves hold by several picoseconds either
-way; the check pass triggers on zero because a kept database is timed
-exactly as sign-off times it. Its database is the one that the GDS, the
-netlist and the checks take.
+A stage on the routed database (``18_route_repair``) closes the last hold,
+slew and capacitance misses against the same parasitics and constraints
+as sign-off. Each mode and corner gets a session of its own on wires
+extracted with the platform's via resistances, in a session that writes
+no database. Each session reads the SDC after the SPEF, so that the port
+budgets count from the mean arrival with the wires loaded, and reads
+sequential libraries in which the clock gates pass the clock when their
+test enable is held at 1.
+
+The stage works in rounds. A check pass times hold in both modes, and
+slew and capacitance in function mode with ``scan_en`` free, at SS, TT and
+FF on one extraction of the database. When no hold slack is below zero
+and no pin is over its limit, that database is the stage's, wires and
+all; the check triggers on zero because a checked database is timed
+exactly as sign-off times it. Otherwise each hold session repairs every
+endpoint below a 5 ps margin while the tree is held, and three slew
+sessions repair every pin within 10% of its limit, with the tree's
+buffers held but not its gates, which are dont-use cells and cannot be
+resized. The stage then removes every signal wire and guide and routes
+them all again from a fresh global route on the repaired placement, while
+every clock net keeps its wires, guides and non-default rule, because
+this router's detailed route over kept signal wires does not converge on
+this block (runs route-2, eco-trial-1, route-5 and reroute-1). The next
+round's check pass judges that route, since a full route moves hold by
+several picoseconds either way: in run route-13 a scan input's wire came
+out shorter and its hold at SS went from +8.2 to -7.7 ps. The stage stops
+when a check still fails after three routing rounds. Its database is the
+one that the GDS, the netlist and the checks take.
+
+The slew check on the extracted wires was added after run route-12, whose
+routed database had the test enables of ten gate copies at 323 to 341 ps
+at FF against the 320 ps limit, where the placement and global-route
+repairs had seen them inside it. With the clock nets' wires kept, the
+round leaves the tree as the tree stage and the first detailed route
+built it. Taking the root nets' non-default rule off for the round, as a
+trial of run reroute-1 had done to avoid the router's spacing markers at
+the kept wires' pins, let the new signal wires run at the default spacing
+beside the root: its load rose from 19.7 to 27.3 fF and every register's
+clock came 10 to 13 ps later (run route-13), so the rules stay on.
 
 Three faults of the sessions before routing came to light on the way (run
 route-5). The first two are corrected in the flow since commit 0f20375
@@ -513,16 +540,12 @@ The repair's route of every wire takes a new global route, whose paths
 differ from the first one's, and in run route-6 it left 18 signal pins
 over the 320 ps slew limit, since nothing after the first global route
 repaired slew. So every reroute (``flow/reroute.tcl``, in the routed
-repair and in the I/O ECO's pin stage) repairs slew and capacitance on
-its own global route with the margins of ``flow/route_global.tcl``, 10%,
-before its detailed route. The clock nets and the tree's buffers are held, and
-only the added and resized cells are legalized. This repair sees
-global-route parasitics only: in run route-8 the worst signal pin,
-``_61561_/B``, ends at 314.1 ps at FF, 5.9 ps inside the limit, and no
-stage checks slew on the extracted wires before sign-off. A 20% margin
-stopped the resizer on the clock gates held with the tree (run route-9);
-with the gates left free it ran (run route-10) but that run did not
-finish.
+repair and in the I/O ECO's pin stage) also repairs slew and capacitance
+on its own global route with the margins of ``flow/route_global.tcl``,
+10%, before its detailed route. The clock nets and the tree's buffers are
+held, and only the added and resized cells are legalized. That repair
+sees global-route parasitics only, so the routed repair's check pass
+above judges the result on the extracted wires.
 
 Resets
 ------

@@ -19,15 +19,16 @@
 # untouched nets (DRT-1231) or left shorts (run reroute-1). So only the
 # clock wires are kept.
 #
-# The router reads the kept wires of the tree's non-default-rule nets
-# without their taper marks, so the short pin-access pieces, routed at the
-# default spacing, are checked at the rule's double spacing: some 1,270 M1
-# and M2 markers at the tree's pins (run route-5), which later passes clear
-# by routing clock nets again. With the rules off for the round, they did
-# not appear (run reroute-1). So the rules come off the clock nets for the
-# round and go back on afterwards. The signal wires routed in the round
-# then keep the default spacing to the tree's wires, not the rule's double
-# spacing; the clock figures of the round's database show the coupling.
+# The tree's nets with a non-default rule (double spacing; 10 nets of the
+# trunk's top in run route-13) keep their rules through the round. With
+# the rules taken off, as run reroute-1 had tried against the router's
+# spacing markers at their pins, the new signal wires ran at the default
+# spacing beside the trunk: the root net's load rose from 19.7 to 27.3 fF,
+# and every register's clock came 10 to 13 ps later at SS, TT and FF on
+# the extracted wires (run route-13, first round). A kept wire whose pin
+# pieces the router marks is routed again by the router's later passes;
+# the round reports every clock net whose wires or guides moved.
+
 set reroute_report [file rootname $::env(OUT)]
 set attempts 0
 set violations 0
@@ -62,8 +63,7 @@ dict for {name net} $touched {
 }
 
 # Wire shapes of a net as the decoder reads them: layers, points and vias.
-# Rule changes are left out, since the router writes a net again without
-# its taper marks once its rule is taken off, with the same shapes.
+# Rule and taper marks are left out: the shapes are what the timing sees.
 proc wire_shapes {net} {
   set wire [$net getWire]
   if {$wire eq "NULL"} {
@@ -130,13 +130,11 @@ proc moved_clocks {} {
   return $moved
 }
 
-# Clock rules off for the round
-set clock_rules {}
+# Clock nets with a non-default rule, which they keep
+set clock_rules 0
 dict for {name net} $clock_nets {
-  set rule [$net getNonDefaultRule]
-  if {$rule ne "NULL"} {
-    lappend clock_rules $net $rule
-    $net setNonDefaultRule NULL
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    incr clock_rules
   }
 }
 
@@ -153,7 +151,7 @@ foreach net [$block getNets] {
   $net clearGuides
 }
 puts "nets changed: [dict size $touched], signal wires removed: $destroyed,\
-  clock nets kept: [dict size $clock_nets], their rules taken off: [expr {[llength $clock_rules] / 2}]"
+  clock nets kept: [dict size $clock_nets], of them with a non-default rule: $clock_rules"
 
 source [file join [file dirname [info script]] routing.tcl]
 pin_access
@@ -231,9 +229,6 @@ detailed_route -output_drc $reroute_report.drc -droute_end_iter 64 -verbose 1
 set violations [drt::detailed_route_num_drvs]
 set moved_clock_nets [moved_clocks]
 set clock_wires_moved [llength $moved_clock_nets]
-foreach {net rule} $clock_rules {
-  $net setNonDefaultRule $rule
-}
 puts "detailed route: $violations violations; clock nets kept [dict size $clock_nets],\
   whose wires or guides moved $clock_wires_moved: [lrange $moved_clock_nets 0 9]"
 if {$violations != 0} {

@@ -135,9 +135,104 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
 }
 
+# Pins over their slew limit on the extracted wires, from the report above
+proc over_limit_pins {file} {
+  set pins {}
+  set section ""
+  set input [open $file]
+  while {[gets $input line] >= 0} {
+    if {[regexp {^max (slew|capacitance)} $line -> section]} continue
+    if {$section eq "slew" && [regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin]} {
+      dict set pins $pin 1
+    }
+  }
+  close $input
+  return [dict keys $pins]
+}
+set over_pins [over_limit_pins $base.slew]
+
+# Nets of those pins as they stand before the repair: driver and loads
+proc net_state {net} {
+  set state {}
+  foreach iterm [$net getITerms] {
+    lappend state [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  return [lsort $state]
+}
+set over_nets {}
+foreach name $over_pins {
+  set iterm [$block findITerm $name]
+  if {$iterm eq "NULL"} {
+    error "pin $name of $base.slew is not in the database"
+  }
+  set net [$iterm getNet]
+  dict lappend over_nets [$net getName] $iterm
+}
+set over_states {}
+foreach name [dict keys $over_nets] {
+  dict set over_states $name [net_state [$block findNet $name]]
+}
+
 # Repair
 remove_fillers
 repair_design -slew_margin $margin -cap_margin $margin
+
+# Nets still over their limit
+# The resizer times its repair on its own estimate of the wires, not on the
+# extraction: in run route-14 it left the test enables of two gate copies
+# at 320.8 ps at FF, on a net of 80 loads over 46 um that a BUFx24 drives,
+# untouched. Such a net, if the repair left it as it was, is split: its
+# loads are halved along the longer side of their box, and the half that
+# holds most of the pins over the limit gets a BUFx12f of its own at its
+# centre, fed from the net.
+set split_index 0
+dict for {name iterms} $over_nets {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [net_state $net] ne [dict get $over_states $name]} continue
+  if {[$net getSigType] eq "CLOCK"} {
+    error "clock net $name is over its slew limit"
+  }
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  if {[llength $loads] < 2} continue
+  set xs [lmap iterm $loads {lindex [$iterm getAvgXY] 1}]
+  set ys [lmap iterm $loads {lindex [$iterm getAvgXY] 2}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+                  [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set sorted [lsort -integer -command [list apply {{axis a b} {
+    expr {[lindex [$a getAvgXY] $axis] - [lindex [$b getAvgXY] $axis]}
+  }} $axis] $loads]
+  set half [expr {[llength $sorted] / 2}]
+  set first [lrange $sorted 0 [expr {$half - 1}]]
+  set second [lrange $sorted $half end]
+  set in_first 0
+  foreach iterm $first {
+    if {$iterm in $iterms} {
+      incr in_first
+    }
+  }
+  set group [expr {$in_first * 2 >= [llength $iterms] ? $first : $second}]
+  set x 0
+  set y 0
+  foreach iterm $group {
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    incr x $pin_x
+    incr y $pin_y
+  }
+  set x [expr {$x / [llength $group] / double($dbu)}]
+  set y [expr {$y / [llength $group] / double($dbu)}]
+  set pins [lmap iterm $group {get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]
+  insert_buffer -buffer_cell [get_lib_cells BUFx12f_ASAP7_75t_R] -net [get_nets $name] -load_pins $pins \
+    -location [list $x $y] -buffer_name slew_split_$split_index -net_name slew_split_net_$split_index
+  puts [format "%s: %d loads, %d over the limit; %d of them moved to slew_split_%d at (%.1f, %.1f)" \
+    $name [llength $loads] [llength $iterms] [llength $group] $split_index $x $y]
+  incr split_index
+}
+
 foreach object $kept {
   $object setDoNotTouch 0
 }

@@ -15,7 +15,7 @@ set classes {
   hold       {^hold[0-9]}
   tree       {^(clkbuf_|clkload[0-9]|delaybuf_|leaf_split_[0-9]|clock_delay_[0-9]+$|clock_gate_copy_[0-9]+$|macro_clock_[0-9]+_buffer$|axil_gate_clock_buffer$)}
   ports      {^(input|output)[0-9]}
-  repair     {^(wire|load_slew|max_cap|max_length|rebuffer|split|clone|place|gate_clone|fanout)[0-9]}
+  repair     {^(slew_split_|wire|load_slew|max_cap|max_length|rebuffer|split|clone|place|gate_clone|fanout)[0-9]}
   logic      {.}
 }
 

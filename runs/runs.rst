@@ -265,3 +265,27 @@ buffers are those in the database at the stage reached.
      - 1,442 (before routing)
      - not reached
      - route-12.rst
+   * - tree-2
+     - 1ef564b to f18c331
+     - trials of the tree stage on route-12's placed database: heavy tree nets split (span 96.9 ps, not kept); early drivers delayed by BUFx2 instead of moved (span 62.6 ps at SS on placement parasitics against 78.5 ps, kept)
+     - +66.4 (after ``12_cts``, trial b)
+     - 0
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - tree-2.rst
+   * - route-13
+     - f18c331 (routed repair on route-12's ``17_final.odb``)
+     - one check, repair and routing round with the clock wires kept: the check found 10 test enables over the slew limit (341.0 ps at FF) and 3 hold misses; after the round hold was -7.7 ps at SS, two test enables 320.8 ps at FF, and every clock 10 to 13 ps later (root rule taken off); the stage stopped
+     - +69.6 (check, SS)
+     - 0
+     - -7.7 (after the round, SS)
+     - 0
+     - 0 (router)
+     - not measured
+     - 1,442 and 108 added by the repair (not counted by ``make cell-report``)
+     - not measured
+     - route-13.rst

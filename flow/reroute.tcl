@@ -162,8 +162,11 @@ global_route -congestion_iterations 100 -congestion_report_file $reroute_report.
 # nothing after it repaired slew: in run route-6 the net into _61561_/B went
 # from 230 ps of slew at FF on the first route to 333 ps on the second,
 # over the 320 ps limit. So the round repairs slew and capacitance on its
-# own global route, with the margins of flow/route_global.tcl, before the
-# detailed route. The cells placed before stay where they are: only the
+# own global route before the detailed route, with margins of 20%, twice
+# those of flow/route_global.tcl: after routing rounds that this repair had
+# passed at 10%, pins read up to 324.6 ps at FF on the extracted wires,
+# 13% over the 288 ps that a 10% margin aims at (runs route-13 and
+# route-14), and the next round's check then finds them over the limit. The cells placed before stay where they are: only the
 # added and resized cells are legalized, and the clock tree's nets and
 # buffers are kept out of the repair. The clock gates are not held: the
 # copies of the new tree sit on the scan_en and enable nets, and a held
@@ -193,7 +196,7 @@ foreach net [$block getNets] {
 }
 report_check_types -max_slew -max_capacitance -violators -digits 1
 unset_case_analysis [get_ports scan_en]
-repair_design -slew_margin 10 -cap_margin 10
+repair_design -slew_margin 20 -cap_margin 20
 set_case_analysis 0 [get_ports scan_en]
 foreach object $kept_slew {
   $object setDoNotTouch 0

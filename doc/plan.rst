@@ -656,7 +656,7 @@ included, to the north edge on M5, between the halo of the north macro row
 and a point 1 um short of the north-east corner. The east edge's order from
 south to north becomes the north edge's order from west to east, so
 ``m_axis_tdata[0]`` is the westernmost pin and ``m_axis_tready`` the one
-nearest the corner. We chose this mapping because every pin list then runs
+nearest the corner. This mapping was chosen because every pin list then runs
 in increasing coordinate, as on the other edges, and the wires from the port
 registers along the east edge nest around the corner without crossing.
 

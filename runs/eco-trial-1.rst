@@ -22,8 +22,8 @@ which routed only those nets. The detailed route then took up every net::
     ...
 
 The track assignment covers the guides of all nets, which the base database
-keeps from its own global route. We read this as the router routing every
-net again over the old wires of the same nets, which we have not proved. After the first pass 511
+keeps from its own global route. This reads as the router routing every
+net again over the old wires of the same nets, which has not been proved. After the first pass 511
 nets that the ECO had not touched were reported as broken. Run route-2
 showed the same jump in its first pass (517,316 violations at 30%). A
 smaller change of 101 buffers on the route-1 database had given 549

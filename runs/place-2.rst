@@ -16,7 +16,7 @@ output registers in the north-east corner::
 
 The regions confined a few hundred registers to small areas while the
 placer's density target pushed other cells out, so the overflow rose again
-late in the run. We dropped the regions. The port registers are now set down
+late in the run. The regions were dropped. The port registers are now set down
 beside their pins (inputs at the west edge at the height of their pins,
 outputs in the north-east corner in pin order), held FIRM while the placer
 spreads the other cells, and freed for legalization. Repair also runs

@@ -40,7 +40,7 @@ The first cause is in ``sdc.tcl``'s notes
 the SDC is read); the second in the closing notes of ``signoff help
 closing``. The stage also sets the platform's via resistances before its
 extraction, as sign-off does. The same two faults are in every hold session
-before routing (``14_hold`` to ``15_route_hold_shift``). We read them as
+before routing (``14_hold`` to ``15_route_hold_shift``). They read as
 the reason that shift-mode and port misses reached sign-off in runs route-1
 to route-4, which no run has yet tested; they are not corrected there,
 since that needs a new route.

@@ -4,7 +4,7 @@ rtl-1: the register that the RTL comparison leaves to random cycles
 Sign-off's ``rtl`` check passes on both revisions of run route-8, but its
 note says that 11,403 of the 11,404 registers' next states are proved and
 that ``registers.transfer_bytes[1]`` rests on 64 random runs of 20,000
-cycles. The README had called the equivalence proved. We looked for the
+cycles. The README had called the equivalence proved. This run looked for the
 reason on the build of commit 5a4bca4, where the check prints the same
 note::
 
@@ -78,8 +78,8 @@ for any undecided point.
 Fix
 ---
 
-None in the design. The RTL is not at fault, it is frozen, and we would
-not restructure a correct count to suit a solver's limit. The README and
+None in the design. The RTL is not at fault, it is frozen, and a correct
+count is not restructured to suit a solver's limit. The README and
 the integration notes now say what is proved and what rests on
 simulation, for both revisions.
 
@@ -103,5 +103,5 @@ revisions are the notes of run route-8. The check's report does not say
 how often its random runs changed ``m_axis_tkeep``. From reset, random
 stream input should seldom pass the parser's format checks, so those runs
 may move this register little, and the bench's check of ``BYTE_COUNT`` on
-the final netlist is the stronger evidence. We did not run the gate-level
-simulation here.
+the final netlist is the stronger evidence. The gate-level
+simulation was not run here.

@@ -11,7 +11,7 @@ takes to the routed database.
 The tree of release 1.0
 -----------------------
 
-We traced every register's clock path back to ``clk`` in the tree
+Every register's clock path was traced back to ``clk`` in the tree
 stage's database of commit 5a4bca4 (the same as run route-8's)::
 
     regs 11384 min 362.4 mean 414.6 max 468.2
@@ -145,7 +145,7 @@ stage's repair, hold slack lay below 15 ps at 1,955 endpoints, of which
 92 were below 0, 66 between 0 and 5 ps, 629 between 5 and 10 ps and
 1,168 between 10 and 15 ps. 9,131 of the 10,534 endpoints within 20 ps of
 zero are scan inputs. A margin of 15 ps at that stage therefore buys
-about 1,800 buffers for endpoints that already hold. We took trial i on
+about 1,800 buffers for endpoints that already hold. Trial i was taken on
 through the stages before routing with the margins lowered: 0 ps for the
 placement stage at FF (was 8), and 5 ps for both global-route stages at
 FF (were 15 and 10). The shift-mode stage must come down with the

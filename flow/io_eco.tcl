@@ -24,7 +24,7 @@ foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} continue
   lappend clock_nets [get_nets [$net getName]]
   foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
+    if {[$iterm isOutputSignal] && ![string match ICG* [[[$iterm getInst] getMaster] getName]]} {
       lappend clock_cells [get_cells [[$iterm getInst] getName]]
     }
   }
@@ -149,8 +149,16 @@ foreach bterm [$block getBTerms] {
 }
 puts "repair scope: [dict size $scope_cells] cells, [dict size $scope_nets] nets"
 
+# The clock gates are held neither with the tree nor with the cells out of
+# scope: the new tree's gate copies sit on enable nets that the repair may
+# buffer, and a held gate stops it (RSZ-3006 on packer.slice_gate.enable
+# in the release 1.1 build, as in runs route-9 and route-12). Every ICG is
+# a dont-use cell, so no gate is resized, and the legalization below moves
+# no cell that the repair left as it was; the sign-off's frozen check
+# compares the tree with the base's.
 set held_cells {}
 foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} continue
   if {![dict exists $scope_cells [$inst getName]] && ![$inst isDoNotTouch]} {
     $inst setDoNotTouch 1
     lappend held_cells $inst

@@ -435,9 +435,12 @@ AXI4-Lite registers matches that of the main registers.
 
 The macros are clocked about 60 ps ahead of the registers, which is the hold
 budget at their inputs. Their clock pins are taken off ``clk`` before the
-tree is built. Afterwards each macro gets a buffer of its own beside its
+tree is built. Afterwards each macro gets a BUFx8 of its own beside its
 clock pin, fed from a tree net with no clock gate above it whose arrival
-gives a lead closest to 60 ps. The early clock costs the path into the
+gives a lead closest to 60 ps. A BUFx4 took 70 to 75 ps at SS on the
+macro's 25 fF clock pin, too slow for some macros to reach that lead from
+any of the nets tried, and one lead ended at 29.5 ps in the release 1.1
+build (run tree-2, trial c). The early clock costs the path into the
 macro address the same 60 ps, and that path has about 260 ps of slack.
 
 The port budgets count from the mean arrival at the registers, so the SDC

@@ -410,10 +410,13 @@ puts "candidate tree nets: [llength $tree_nets]"
 # A BUFx4 of its own at a clock sink pin
 set own_buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 
-proc own_buffer {pin name} {
+proc own_buffer {pin name {master {}}} {
   global block own_buffer_master
+  if {$master eq {}} {
+    set master $own_buffer_master
+  }
   lassign [$pin getAvgXY] found x y
-  set buffer [odb::dbInst_create $block $own_buffer_master ${name}_buffer]
+  set buffer [odb::dbInst_create $block $master ${name}_buffer]
   set net [odb::dbNet_create $block $name]
   $net setSigType CLOCK
   [$buffer findITerm Y] connect $net
@@ -713,11 +716,16 @@ puts [format "AXI4-Lite gate from %s, registers %.1f ps after the mean" [$net ge
 # nets whose driver arrives 70 to 170 ps ahead of the mean register arrival,
 # the eight nearest are tried in turn and the one that gives the macro a lead
 # closest to 60 ps is kept. That lead is the hold budget at the macro inputs.
+# The buffer is a BUFx8: a macro's clock pin takes 25 fF, on which a BUFx4
+# took 70 to 75 ps at SS, so that the eight nets came too late for some
+# macros, and one macro's lead ended at 29.5 ps on the routed database of
+# the release 1.1 build, under the 30 ps that make check-clock allows.
 set macro_clock_lead 60.0
+set macro_buffer_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
 set index 0
 foreach pin $macro_clock_pins {
   set macro [[$pin getInst] getName]
-  set input [own_buffer $pin macro_clock_$index]
+  set input [own_buffer $pin macro_clock_$index $macro_buffer_master]
   set nets [nearby_nets $pin [expr {$mean - 170}] [expr {$mean - 70}] 8]
   set net [keep_best $input $nets {abs($mean - [get_property [get_pins $macro/clk] arrival_max_rise] - $macro_clock_lead)}]
   set mean [register_mean]

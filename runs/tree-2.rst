@@ -86,10 +86,27 @@ Trial b is in ``flow/cts.tcl`` from commit f18c331. The delay buffers are
 named ``clock_delay_N`` and count as tree cells in ``make cell-report``.
 Its routed figures come from the release run (``runs/release-1.1.rst``).
 
+Trial c: macro clock buffers of BUFx8 (kept)
+---------------------------------------------
+
+Trial b's macro leads reached down to 31.1 ps at placement, and in the
+release 1.1 build (``runs/release-1.1.rst``) the lead of
+``lanes[3].halves[1].table_ram.macro`` ended at 29.5 ps at SS on the
+routed database, under the 30 ps that ``make check-clock`` allows. A
+macro's clock pin takes 25 fF, on which the macro's own BUFx4 took 70 to
+75 ps at SS (extracted, release 1.1 build), so for some macros none of the
+eight candidate nets was early enough for a 60 ps lead. Trial c, on 3
+threads, gives those buffers the BUFx8 of the tree's clusters::
+
+    registers 11384 arrival min 330.1 mean 362.1 max 391.6 ps (SS, placement parasitics)
+
+The leads are 55.6 to 72.0 ps at placement (trial b: 31.1 to 54.3 ps),
+the span 61.5 ps and the worst setup slack after the tree +65.8 ps. It is
+in ``flow/cts.tcl`` from the commit that adds this section; no routed run
+has this tree yet.
+
 Not done
 --------
 
-The macro leads of trial b reach down to 31.1 ps at placement, near the
-30 ps floor of ``make check-clock``; their candidates were not widened.
 The three earliest copies would need a third buffer or a move; the count
 of two was not raised.

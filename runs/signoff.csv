@@ -1,17 +1,17 @@
 name,figure,value
 ansd,bench_sustained_pct,86.55
-ansd,cell_area_um2,7911.46
+ansd,cell_area_um2,7383.53
 ansd,core_area_um2,28145.1
 ansd,die_area_um2,28889.8
 ansd,excepted_endpoints,0
 ansd,exceptions,2
-ansd,hold_slack_ns,0.004767
+ansd,hold_slack_ns,0.002572
 ansd,period_ns,1.176
-ansd,power_mw,70.9513
-ansd,setup_slack_ns,0.091909
+ansd,power_mw,70.5396
+ansd,setup_slack_ns,0.106674
 ansd,synth_cells,42768
-ansd,timed_endpoints,47778
-ansd,wire_length_um,315186
+ansd,timed_endpoints,48974
+ansd,wire_length_um,301178
 ansd_eco,bench_sustained_pct,86.55
 ansd_eco,cell_area_um2,7915.67
 ansd_eco,core_area_um2,28145.1

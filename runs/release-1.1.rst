@@ -1,0 +1,120 @@
+release-1.1: the build of release 1.1 from an empty folder, not yet a release
+=============================================================================
+
+``make signoff THREADS=8 SIGNOFF_FLAGS=--release`` in a clean clone of
+main with ``build/`` linked to an empty folder, started at 00:12 on commit
+81d38dc. It built both revisions with the new tree, but it is not the
+release of 1.1: the checkout was moved forward three times while it ran,
+its sign-off runs were replaced by ``--record`` runs, and the base's
+``make check-clock`` fails on one macro's clock lead. Release 1.0
+(``v1.0``) stays the release.
+
+What ran
+--------
+
+* 00:12, commit 81d38dc: ``make signoff THREADS=8 SIGNOFF_FLAGS=--release``
+  from the empty folder.
+* 00:40, during ``12_cts``: the checkout was moved to 743c37e
+  (``git pull --ff-only``). The commits between change only the routed
+  repair (``flow/route_repair.sh``, ``flow/reroute.tcl``,
+  ``flow/route_slew.tcl``), ``scripts/cell_report.tcl``, documents and run
+  records, none of which stages 1 to 17 read.
+* 01:45, in ``18_route_repair``: the run was stopped, the checkout moved
+  to 642a003 (the reroute's slew repair at 20% margins, run route-14), and
+  the same command started again in the same folder. Stages 1 to 17 were
+  kept (``inputs unchanged``).
+* 02:44, after the base's GDS: the base's ``signoff run`` of the Makefile,
+  which would fail its ``record`` check against route-8's figures, was
+  stopped and ``signoff run signoff/ansd.toml --record -j 6`` ran on the
+  same database instead; a release run cannot record.
+* 02:52: the ECO's pin stage had stopped after 27 s (``[ERROR RSZ-3006]
+  Failed to insert buffer before loads for net packer.slice_gate.enable``:
+  its repair held the clock gate copies on that enable net). The checkout
+  was moved to 6ea1671, which no longer holds the gates there, before the
+  Makefile's ``signoff-eco`` target built the ECO again.
+
+Stage times of the base (8 threads, beside other runs on the remaining
+cores): synthesis 65 s, stages 2 to 11 282 s, ``12_cts`` 1,636 s,
+``12_restitch`` to ``15_route_hold_shift`` 434 s, ``16_route`` 1,856 s,
+``17_final`` 14 s, ``18_route_repair`` 3,454 s (after the restart; one
+routing round, whose detailed route took 1,799 s), GDS 11 s. From the
+start to the base's GDS: 2 h 31 min, of which about 22 minutes were spent
+in the stopped first try of ``18_route_repair``.
+
+Base revision
+-------------
+
+The routed repair's check pass on ``17_final.odb`` found one hold miss
+(-0.3 ps at SS and FF) and no pin over its slew limit (worst 289.7 ps at
+FF). The repair added 99 hold buffers (1 at SS, 98 at FF), the routing
+round routed 44,532 signal wires again around the wires of 1,107 clock
+nets (29 of which the router moved; 10 have a non-default rule), and the
+second check passed::
+
+    check1 func FF before: hold worst 2.6 ps, 0 endpoints below zero; setup worst 423.0 ps
+    check1 slew SS checked: max slew 297.7 ps against 320.0 ps (7.0% left), ... 0 slew and 0 capacitance violations
+    check1: no hold slack below zero and no pin over its limit; the database of routing round 1 is the stage's
+
+``signoff run signoff/ansd.toml --record -j 6`` on its final database::
+
+    figures: bench_sustained_pct=86.55 synth_cells=42768 die_area_um2=28890 core_area_um2=28145 cell_area_um2=7383.5
+      wire_length_um=3.0118e+05 power_mw=70.54 period_ns=1.176 setup_slack_ns=0.10667 hold_slack_ns=0.002572
+      timed_endpoints=48974 exceptions=2 excepted_endpoints=0
+    SIGNOFF PASS ansd: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+The lock check is not applicable in a clone outside the project's own
+folder; ``signoff lock`` passes in the project's checkout. The own checks
+that the Makefile ran on the same database: floorplan, reset, routed
+(SLVT share 0.05%), the cell report and the scan shift of the final
+netlist (16 chains in 1,011 cycles) pass. ``make check-clock`` fails::
+
+    FAIL lanes[3].halves[1].table_ram.macro/clk leads the clk register mean by 29.5 ps, outside 30 to 90 ps
+
+    corner result clk_regs clk_min    mean     max    skew axil_regs axil_min    mean     max    skew lead_min lead_max
+    SS     FAIL       11384   301.0   338.1   372.2    71.2        72    322.4   337.8   346.7    24.3     29.5     62.9
+    TT     pass       11384   225.3   252.1   291.9    66.5        72    245.1   254.7   260.7    15.6     19.9     49.4
+    FF     pass       11384   181.3   203.3   245.5    64.2        72    200.7   207.1   211.7    11.0     14.5     41.7
+
+Commit c3a8e47 gives the macros' clock buffers the drive that this lead
+needs (run tree-2, trial c); that tree has not been routed.
+
+=============================================  ==================  ==================
+Figure (base revision)                         route-8             release 1.1 build
+=============================================  ==================  ==================
+register skew of ``clk`` at SS (check-clock)   118.3 ps            71.2 ps
+insertion of ``clk`` at SS, max                456.8 ps            372.2 ps
+hold buffers (cell-report)                     4,300               1,559
+tree cells (cell-report)                       2,995               844
+placed cells, taps and fill left out           49,751              45,058
+power at TT on the workload (sign-off)         70.95 mW            70.54 mW
+clock network power at TT                      2.90 mW             2.69 mW
+setup at SS, function mode                     +91.9 ps            +106.7 ps
+hold, worst (FF)                               +4.8 ps             +2.6 ps
+worst signal slew (sign-off)                   314.1 ps at FF      297.7 ps at SS
+clock pin slew at TT                           45.1 ps             56.5 ps
+port skew of ``clk`` (SS / TT / FF)            not read            36.8 / 40.3 / 41.6 ps
+static IR drop VDD / VSS                       0.54%               0.53% / 0.43%
+detailed route of the base                     6,376 s             1,856 s
+=============================================  ==================  ==================
+
+The clock network's power is summed from ``power/instances.tsv`` of the
+sign-off run over every clock gate and every cell that drives a clock net
+(1,106 cells), as in run route-11.
+
+Worst setup path at SS, function mode (finding 5): route-8's was
+``parser.skid_head[10]`` to ``parser.head_gate.gate/ENA`` at +91.9 ps; the
+build's is ``parser.word_index[1]`` to ``clock_gate_copy_576/ENA`` at
++106.7 ps. The worst hold paths are ``scan_in[9]`` to
+``lanes[4].fifo.g_entry[7].value[97]/SI`` at SS (+6.7 ps) and
+``lanes[1].decoder.window[23]`` to
+``lanes[3].fifo.g_entry[5].value[53]/SI`` at TT and FF (+8.4 and +2.6 ps).
+
+Hand-off views of the base (``make views-base``, 192 s on 4 threads):
+each corner's model matched the timer on 387 ports, and the read-back
+function-mode constraints gave setup +321.5 ps and hold +8.4 ps at TT,
+sign-off's figures.
+
+I/O ECO revision
+----------------
+
+(in progress when this record was written)

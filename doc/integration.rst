@@ -14,9 +14,11 @@ on the east edge. The I/O ECO revision is made on the routed base and moves
 the output stream to the north edge with longer stream budgets. Its clock
 tree, macros, keep-out, power grid and outline are those of the base.
 
-Every figure below names the run it comes from. The base revision's come
-from run route-5 and the I/O ECO revision's from run eco-2, whose databases
-are the signed-off ones.
+Every figure below names the run it comes from. The figures of release
+1.1's flow come from its build (run release-1.1), which has not been
+released: release 1.0's signed-off databases are those of runs route-5
+(base) and eco-2 (I/O ECO), whose figures are kept below where the build
+has none.
 
 Hand-off views
 --------------
@@ -59,7 +61,10 @@ threads and passed the same checks; the read-back function-mode
 constraints gave setup +309.7 ps and hold +12.2 ps at TT, the sign-off
 slacks of that run. The ECO revision's views of run eco-2 took 188 seconds
 and passed them too, with setup +310.0 ps and hold +13.9 ps at TT, again
-sign-off's.
+sign-off's. The base revision's views of the release 1.1 build took 192
+seconds and passed the same checks, with setup +321.5 ps and hold +8.4 ps
+at TT, that build's sign-off slacks. Each corner's model is written in a
+session of its own with only that corner loaded.
 
 Timing models
 ~~~~~~~~~~~~~
@@ -83,19 +88,22 @@ at an output comes sooner, by up to the spread below, so a hold check at the
 top on the model is optimistic by that much. Hold at the top should be
 signed off on the netlist and SPEF, or keep that margin.
 
-======  ===================  ===================  ==================  ========
+======  ===================  ===================  ==================  ============
 Corner  Clock tree path min  Clock tree path max  Output spread       Run
-======  ===================  ===================  ==================  ========
+======  ===================  ===================  ==================  ============
+SS      243.8 ps             340.7 ps             39.4 ps             release-1.1
+TT      180.6 ps             269.2 ps             22.9 ps             release-1.1
+FF      145.0 ps             227.7 ps             18.6 ps             release-1.1
 SS      285.8 ps             419.3 ps             35.7 ps             route-5
 TT      218.7 ps             324.2 ps             22.7 ps             route-5
 FF      180.2 ps             269.2 ps             17.7 ps             route-5
 SS      278.8 ps             410.4 ps             39.0 ps             eco-2
 TT      212.0 ps             316.5 ps             23.8 ps             eco-2
 FF      173.9 ps             262.3 ps             17.7 ps             eco-2
-======  ===================  ===================  ==================  ========
+======  ===================  ===================  ==================  ============
 
-Rows of run route-5 are the base revision's, rows of run eco-2 the ECO
-revision's.
+Rows of runs release-1.1 (the new tree) and route-5 are the base
+revision's, rows of run eco-2 the ECO revision's on release 1.0's tree.
 
 The 41 ports without an arc are those that no logic reads or drives:
 address bits 1 and 0 of both AXI4-Lite address channels, ``s_axil_wdata``
@@ -178,28 +186,35 @@ Clocks
 ``clk`` runs at 850 MHz (1176 ps) and enters on the south edge. The budgets
 count from the mean arrival at the registers, so the SoC must clock the
 block's neighbours at that time. This is the insertion delay that its own
-tree has to match: at SS, 396.1 ps after the edge at the pin in the base
-revision (run route-5) and 390.6 ps in the ECO revision (run eco-2).
+tree has to match: at SS, 338.1 ps after the edge at the pin in the base
+revision of the release 1.1 build, against 396.1 ps in release 1.0's base
+(run route-5) and 390.6 ps in its ECO revision (run eco-2).
 
-==========  ==========================  =======  ==========================  ============  ========
+==========  ==========================  =======  ==========================  ============  ============
 Corner      ``clk`` registers,          Skew     AXI4-Lite registers,        Macro lead    Run
             min, mean, max                       min, mean, max
-==========  ==========================  =======  ==========================  ============  ========
+==========  ==========================  =======  ==========================  ============  ============
+SS          301.0, 338.1, 372.2 ps      71.2     322.4, 337.8, 346.7 ps      29.5 to 62.9  release-1.1
+TT          225.3, 252.1, 291.9 ps      66.5     245.1, 254.7, 260.7 ps      19.9 to 49.4  release-1.1
+FF          181.3, 203.3, 245.5 ps      64.2     200.7, 207.1, 211.7 ps      14.5 to 41.7  release-1.1
 SS          334.7, 396.1, 454.2 ps      119.5    386.7, 396.4, 404.1 ps      34.5 to 74.7  route-5
 TT          250.3, 299.1, 349.3 ps      99.0     290.5, 296.2, 301.4 ps      28.2 to 54.7  route-5
 FF          203.1, 244.2, 288.9 ps      85.8     236.3, 239.7, 243.4 ps      25.0 to 43.8  route-5
 SS          336.9, 390.6, 444.9 ps      108.0    382.6, 392.1, 399.5 ps      33.1 to 76.7  eco-2
 TT          252.5, 293.5, 341.3 ps      88.7     286.1, 291.6, 296.5 ps      27.0 to 56.4  eco-2
 FF          205.1, 238.8, 281.6 ps      76.5     231.9, 235.3, 238.8 ps      23.9 to 45.3  eco-2
-==========  ==========================  =======  ==========================  ============  ========
+==========  ==========================  =======  ==========================  ============  ============
 
 These are the late rising arrivals of ``make check-clock`` with the
 sign-off derates on extracted parasitics, over 11,384 registers. The macro
 lead is how far the memory macros' clock comes ahead of the register mean.
-The ECO revision keeps the tree's cells and placement, but its routing
-round routes the clock nets again, so its arrivals are its own (run
-eco-2): the register mean at SS is 5.5 ps earlier than the base's and the
-skew 11.5 ps smaller.
+In release 1.0 the ECO revision kept the tree's cells and placement, but
+its routing round routed the clock nets again, so its arrivals were its
+own (run eco-2): the register mean at SS was 5.5 ps earlier than the
+base's and the skew 11.5 ps smaller. Release 1.1's flow keeps every clock
+net's wires through the ECO's routing rounds. One macro's lead in the
+build, 29.5 ps at SS, is under the 30 ps that ``make check-clock`` asks
+for; commit c3a8e47 gives the macros' clock buffers more drive.
 
 AXI4-Lite clock
 ~~~~~~~~~~~~~~~
@@ -245,18 +260,19 @@ and all flops then shift on ``clk`` at 10 ns. In function mode ``scan_en``
 must be held at 0. The scan flip-flop has an inverting output, so a chain
 with an odd number of flops inverts its data.
 
-=======  ================  ==============  ==========  ========
-Chain    Domain            Flops           Inverts     Run
-=======  ================  ==============  ==========  ========
-0        AXI4-Lite         72              no          route-5
-8, 15    ``clk``           755 each        yes         route-5
-others   ``clk``           754 each        no          route-5
-=======  ================  ==============  ==========  ========
+=======  ================  ==============  ==========  ======================
+Chain    Domain            Flops           Inverts     Runs
+=======  ================  ==============  ==========  ======================
+0        AXI4-Lite         72              no          route-5, release-1.1
+8, 15    ``clk``           755 each        yes         route-5, release-1.1
+others   ``clk``           754 each        no          route-5, release-1.1
+=======  ================  ==============  ==========  ======================
 
 No chain ends on the first stage of a reset pipeline, and no chain mixes the
 two clock branches. The chains are ordered again by clock leaf after the
 tree is built, which keeps each chain's flops and its last flop. The scan
-shift simulation passed on the final netlists of runs route-5 and eco-2.
+shift simulation passed on the final netlists of runs route-5 and eco-2,
+and on the base's of the release 1.1 build (16 chains in 1,011 cycles).
 
 Keep-out
 --------
@@ -283,7 +299,9 @@ by M5 straps at a 2.7 um pitch over the macro.
 The specification allows a static drop of 3% on each rail, from the SoC's
 supply to the cells. The block's own share, measured by sign-off, was
 0.54% (3.76 mV) in run route-5, with 70.9 mW of workload power
-at TT, of which 62.4 mW is the macros' estimated power. That leaves 2.46%,
+at TT, of which 62.4 mW is the macros' estimated power, and 0.53%
+(3.74 mV) on ``VDD`` and 0.43% (2.98 mV) on ``VSS`` in the base of the
+release 1.1 build, with 70.54 mW. That leaves 2.46%,
 about 17 mV at the 0.7 V of TT, for the SoC's grid, bumps and package down
 to the block's M7 pins. The ECO revision's drop was 0.54% (3.77 mV) in run
 eco-2, with 71.0 mW of workload power.
@@ -308,15 +326,15 @@ function mode, with ``scan_en`` held at 0 and the scan ports left out. It
 proves each compare point with a SAT solver and falls back on random
 simulation for any point that the solver leaves undecided.
 
-=========  ==================================  ==================================  =======
-Revision   Proved equal to the RTL             Rests on simulation                 Run
-=========  ==================================  ==================================  =======
-Base       every port, output, clock, reset    the next state of                   route-8
+=========  ==================================  ==================================  ======================
+Revision   Proved equal to the RTL             Rests on simulation                 Runs
+=========  ==================================  ==================================  ======================
+Base       every port, output, clock, reset    the next state of                   route-8, release-1.1
            and macro input, and the next       ``registers.transfer_bytes[1]``
            state of 11,403 of the 11,404
            registers
 I/O ECO    the same                            the same register                   route-8
-=========  ==================================  ==================================  =======
+=========  ==================================  ==================================  ======================
 
 The one register that is not proved holds bit 1 of the number of bytes in
 the last output beat, which ``BYTE_COUNT`` adds up. The other four bits of

@@ -361,41 +361,54 @@ Levels
 ~~~~~~
 
 The ``clk`` pin is in the south-west corner and the trunk's root is at the
-centre of the die, so a register's clock passes seven cells. The arrivals
-below are at SS with placement parasitics, on the trial tree of run tree-1.
+centre of the die, so a register's clock passes seven cells, or eight or
+nine behind a gate with delay buffers. The arrivals below are at SS on the
+extracted wires of the release 1.1 build's base (``17_final.odb``, whose
+clock wires the routed repair keeps), with the sign-off derates.
 
 =====  ==========================================  =======================
 Level  Cell                                        Arrival at its output
 =====  ==========================================  =======================
-1, 2   two BUFx6f repeaters on the 130 um from     79 ps
+1, 2   two BUFx6f repeaters on the 130 um from     31 ps, 57 ps
        the pin to the root
-3      root, BUFx12 at the centre                  130 ps
-4, 5   two levels of the H-tree, BUFx12            181 ps, 232 ps
-6      cluster buffer, BUFx8 for up to 16 gates    290 to 305 ps
-       or 20 flops within 20 um
-7      gate or leaf buffer                         316 to 393 ps at the
-                                                   registers
+3      root, BUFx12 at the centre                  106 ps
+4, 5   two levels of the H-tree, BUFx12            154 to 158 ps, 196 to
+                                                   209 ps
+6      cluster buffer, BUFx8 for up to 16 gates    241 to 287 ps
+       or 20 flops within 20 um (73 of them)
+(6a)   one or two BUFx2 delay buffers ahead of     262 to 328 ps
+       89 early gates
+7      gate (859) or free registers' leaf buffer   299 to 368 ps at the
+       (40)                                        registers
 =====  ==========================================  =======================
 
 The insertion delay is the sum of these levels. The two repeaters bring
-the clock from the pin to the root, which it reaches at about 88 ps. The
-root and the two H-tree levels take about 50 ps each, to 232 ps at the
-cluster buffers. A cluster buffer with its load and wire takes 55 to
-75 ps, and a gate 25 to 65 ps. The mean register arrives at 362 ps at SS,
-against 415 ps on the previous tree, which had two buffer levels below
-every gate and delay buffers ahead of the gates to balance them (run
-tree-1).
+the clock to the root's input at 67 ps, the root takes 39 ps, and each
+H-tree level about 40 to 50 ps, to at most 209 ps at the cluster buffers'
+inputs. A cluster buffer with its load and wire takes 36 to 65 ps, and a
+gate 23 to 73 ps. The largest insertion delay, 372.2 ps at SS in ``make
+check-clock`` on the routed database (456.8 ps in run route-8), is the
+sum of the latest path: 209 ps to the cluster level, about 65 ps in the
+most loaded cluster buffer and its wire, and about 73 ps in an ICGx5
+gate of 20 flops with a slow input edge, plus the wire to the flop, or
+the same depth through the free registers' subtree, whose trunk crosses
+166 um to its leaf buffers (360.9 to 368.0 ps at the leaf split
+buffers). The mean register arrives at 338.1 ps at SS, against 390 to
+396 ps on release 1.0's tree, which had two buffer levels below every
+gate and delay buffers ahead of the gates to balance them (runs route-5
+and tree-1).
 
-The skew follows from the same levels. The last cell's delay varies most,
-by about 40 ps: a gate of one flop at ICGx1 takes about 25 ps, a gate of
-20 flops at ICGx5 about 65 ps. The cluster buffers add about 20 ps with a
-fan-out of 4 to 17, and the H-tree about 10 ps. After the corrections
-below, the registers arrive over 62.6 ps at placement (run tree-2, trial
-b), and routing has added 7 to 12 ps to the placement span (route-8: 106
-to 118 ps; route-12: 78.5 to 85.8 ps). The
-release's target is 80 ps at SS on the routed database, which ``make
-check-clock`` holds. It leaves little for routing, so the gate stage's
-spread is the one to narrow if a routed run misses it.
+The skew follows from the same levels. The last cell's delay varies most:
+a gate of one flop at ICGx1 takes about 25 ps, a gate of 20 flops at ICGx5
+with a slow input edge about 73 ps, and the cluster buffers add up to
+30 ps more between a light and a heavy leaf (run tree-2). The H-tree adds
+about 13 ps. After the corrections below, the registers arrive over
+62.6 ps at placement (run tree-2, trial b) and over 71.2 ps at SS on the
+routed database of the release 1.1 build; routing has added 7 to 12 ps to
+the placement span (route-8: 106 to 118 ps; route-12: 78.5 to 85.8 ps;
+the build: 62.6 to 71.2 ps). The release's target is 80 ps at SS on the
+routed database, which ``make check-clock`` holds: a placement span of
+about 65 ps leaves 15 ps for routing, more than the 12 ps seen.
 
 Corrections
 ~~~~~~~~~~~

@@ -175,20 +175,30 @@ run.
        so a reroute whose paths differ can break the 320 ps limit unseen
        until sign-off.
      - medium
-     - The routed repair stage reports slew and capacitance on its own
-       extracted wires at SS, TT and FF and repairs inside the 10% margin
-       before the GDS is written.
-     - open: the stage's extracted slew check is not yet in the flow
+     - The routed repair stage checks slew and capacitance on extracted
+       wires at SS, TT and FF in every round. A pin over its limit starts
+       a repair; the repair's slew sessions repair every pin within 10%
+       and split a net that the resizer leaves over its limit; the next
+       round's check judges the new route. The reroute's own repair on
+       its global route takes 20% margins.
+     - ``flow/route_repair.sh`` and ``flow/route_slew.tcl``; runs route-13
+       (the check stopped the stage on two pins at 320.8 ps), route-14
+       (26 pins over after a round, repaired in the next) and release-1.1
+       (worst 297.7 ps at SS in sign-off)
    * - C5
      - The routed repair stage routes every wire again after its hold
        sessions and writes the GDS without timing the result, so a buffer
        added at FF can break SS setup, and the route can move hold by
        several ps.
      - medium
-     - The stage's check pass runs again on its own result and the stage
-       fails on any setup or hold slack below zero.
-     - open: the second check pass is not yet in the flow; sign-off times
-       every routed database
+     - The stage works in rounds: after each route its check pass times
+       hold in both modes and slew and capacitance at SS, TT and FF on
+       the new extraction, and another repair and route follow while any
+       hold slack is below zero or any pin over its limit, up to three
+       routes. Setup is reported by each session but does not start a
+       round; sign-off times it.
+     - ``flow/route_repair.sh``; run route-13 (hold -7.7 ps at SS after one
+       route), route-14 (passed after two), release-1.1 (passed after one)
    * - C6
      - The insertion delay derivation did not add up: 80 ps to the root
        already holds two repeaters, and the sum gives 320 to 360 ps with

@@ -289,3 +289,27 @@ buffers are those in the database at the stage reached.
      - 1,442 and 108 added by the repair (not counted by ``make cell-report``)
      - not measured
      - route-13.rst
+   * - route-14
+     - 1eeaa6f, with 743c37e's and 642a003's routed-repair files put in while it ran (routed repair on route-13's result)
+     - routed repair in rounds with the clock nets' rules kept: two routing rounds; the first left 26 pins at up to 324.6 ps at FF, the second passed its check; every clock figure within 2 ps of route-12's routed database
+     - not measured
+     - not measured
+     - +4.4 (check, FF)
+     - 0
+     - 0 (router)
+     - not measured
+     - not measured
+     - not measured
+     - route-14.rst
+   * - release-1.1
+     - 81d38dc, moved to 743c37e, 642a003 and 6ea1671 while it ran
+     - build of both revisions from an empty folder by make signoff; base: SIGNOFF PASS (--record run), check-clock fails on one macro lead (29.5 ps against 30); not a release
+     - +106.7
+     - 0
+     - +2.6
+     - 0
+     - 0
+     - 45,058
+     - 1,559
+     - 7,384
+     - release-1.1.rst

@@ -5,8 +5,9 @@ release-1.1: the build of release 1.1 from an empty folder, not yet a release
 main with ``build/`` linked to an empty folder, started at 00:12 on commit
 81d38dc. It built both revisions with the new tree, but it is not the
 release of 1.1: the checkout was moved forward three times while it ran,
-its sign-off runs were replaced by ``--record`` runs, and the base's
-``make check-clock`` fails on one macro's clock lead. Release 1.0
+its sign-off runs were replaced by ``--record`` runs, the base's
+``make check-clock`` fails on one macro's clock lead, and the I/O ECO
+revision fails its clock pin slew at TT by 0.4 ps. Release 1.0
 (``v1.0``) stays the release.
 
 What ran
@@ -117,4 +118,42 @@ sign-off's figures.
 I/O ECO revision
 ----------------
 
-(in progress when this record was written)
+After the checkout moved to 6ea1671, the Makefile's ``signoff-eco`` target
+built the ECO on the base's final database. The pin stage (2,460 s)
+moved 155 pins, added 52 cells, resized 45, and routed every signal wire
+again around the kept wires of 1,107 clock nets (the router moved 14 of
+them). The routed repair (3,737 s) found hold at -2.8 ps at FF, added 21
+hold buffers, routed once more (11 clock nets moved), and its second
+check passed: hold +13.3, +8.9 and +2.8 ps at SS, TT and FF, setup +96.1 ps
+at SS, worst slew 277.3 ps at SS. The whole command ended at 04:42 with
+exit status 2, 4 h 30 min after it started; it had run the ECO's own
+checks but not its sign-off (below).
+
+The Makefile's ECO sign-off was stopped as the base's was, and
+``signoff run signoff/ansd_eco.toml --record -D base=build/flow/18_route_repair.odb
+-D eco=build/eco -j 8`` ran instead. Stopping it also ended the target's
+``check-eco-changes``, which ran by hand afterwards. Results on the ECO's
+database:
+
+* ``make check-eco-changes``: 278 of 44,759 standard cells changed,
+  0.62% (78 added, 45 resized, 155 moved), against at most 4%: pass.
+* ``make check-eco``: routed (SLVT share 0.07%), cell report (1,582 hold
+  buffers, 45,136 cells) and scan shift (16 chains) pass. The clock check
+  passes its own limits (register skew 77.2 ps at SS, macro leads 30.9 to
+  63.7 ps) but fails the comparison with the base: every minimum and mean
+  of both clocks is within 2 ps of the base's, while the latest ``clk``
+  register is 4.7 to 5.0 ps later at SS, TT and FF (377.2 against
+  372.2 ps at SS) and the skew 6.0 to 6.8 ps larger.
+* The sign-off run's ``clocks`` check fails: ``slew/func/TT: 60.409 ps (at
+  most 60), lanes[1].decoder.g_descriptor[1].value[23]$_DFF_P_/CLK; 2 of
+  11384 pins over``, and the same in shift mode. In the base that pin was
+  the worst at 56.5 ps. Its leaf is among the latest of the block, and
+  the ECO's two routes of every signal wire put new wires beside the kept
+  clock wires there; which nets moved next to it was not read. The run had
+  not finished when this record was written, so its verdict and figures
+  are not given here, and the ECO rows of ``runs/signoff.csv`` are still
+  run eco-2's.
+
+So the kept clock wires hold the clock figures of the ECO within 2 ps
+everywhere but at its latest leaf, where the coupling of the new signal
+wires costs 5 ps of arrival and 3.9 ps of clock slew.

@@ -303,7 +303,7 @@ buffers are those in the database at the stage reached.
      - route-14.rst
    * - release-1.1
      - 81d38dc, moved to 743c37e, 642a003 and 6ea1671 while it ran
-     - build of both revisions from an empty folder by make signoff; base: SIGNOFF PASS (--record run), check-clock fails on one macro lead (29.5 ps against 30); not a release
+     - build of both revisions from an empty folder by make signoff; base: SIGNOFF PASS (--record run), check-clock fails on one macro lead (29.5 ps against 30); ECO: clock pin slew 60.4 ps at TT fails sign-off, check-eco's clock comparison fails by 5 ps at the latest register; not a release
      - +106.7
      - 0
      - +2.6

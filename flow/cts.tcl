@@ -122,10 +122,15 @@ puts "clock gates copied: $copied_gates, copies added: $copies"
 # Gate size by load
 # The gates now drive up to 20 flop clock pins each, which an ICGx1 does
 # with over 60 ps of slew, so each gate takes the size that its count needs.
+# The smallest is x2: a group may span 30 um, and an ICGx1 copy driving two
+# flops 28.6 um apart gave them 56.5 ps of clock slew at TT on the extracted
+# wires of the release 1.1 build, and 60.4 ps, over sign-off's 60 ps, once
+# the I/O ECO's signal wires ran beside its kept clock wire. An ICGx2 on the
+# same extracted wires gives 30.8 ps (run release-1.1, clock slew probe).
 foreach inst [$block getInsts] {
   if {![is_gate $inst]} continue
   set count [llength [clock_loads [[$inst findITerm GCLK] getNet]]]
-  set size [expr {$count <= 3 ? "x1" : $count <= 6 ? "x2" : $count <= 10 ? "x3" : $count <= 14 ? "x4" : "x5"}]
+  set size [expr {$count <= 6 ? "x2" : $count <= 10 ? "x3" : $count <= 14 ? "x4" : "x5"}]
   set name [regsub {x[0-9]+} [[$inst getMaster] getName] $size]
   if {$name ne [[$inst getMaster] getName]} {
     $inst swapMaster [[ord::get_db] findMaster $name]

@@ -351,8 +351,13 @@ Each group then gets its own copy of the gate at its centre, with the same
 enable and test enable. The netlist's 261 gates become 860 this way. A
 FIFO entry of 128 flops, for example, becomes nine or ten gates, most of
 16 flops, and a lane's descriptor of 66 flops spread along the lane
-becomes eleven gates of 2 to 17 flops (run tree-1). Each gate is sized by its load: ICGx1
-for up to 3 flops, x2 up to 6, x3 up to 10, x4 up to 14 and x5 above. The
+becomes eleven gates of 2 to 17 flops (run tree-1). Each gate is sized by its load: ICGx2
+for up to 6 flops, x3 up to 10, x4 up to 14 and x5 above. ICGx1, once used
+for up to 3 flops, is not: a copy on two flops 28.6 um apart gave them
+56.5 ps of clock slew at TT on the extracted wires of the release 1.1
+build, and 60.4 ps after the I/O ECO, against the 60 ps of the
+requirements; an ICGx2 on the same wires gives 30.8 ps (run release-1.1,
+clock slew probe). The
 AXI4-Lite gate keeps one instance because ``axil_clk`` is defined on its
 output, and the builder gives it a subtree of its own that reaches that
 domain's register groups and their gates.
@@ -399,7 +404,7 @@ gate and delay buffers ahead of the gates to balance them (runs route-5
 and tree-1).
 
 The skew follows from the same levels. The last cell's delay varies most:
-a gate of one flop at ICGx1 takes about 25 ps, a gate of 20 flops at ICGx5
+a gate of one flop took about 25 ps at ICGx1 (run tree-2; the smallest gate is now ICGx2), a gate of 20 flops at ICGx5
 with a slow input edge about 73 ps, and the cluster buffers add up to
 30 ps more between a light and a heavy leaf (run tree-2). The H-tree adds
 about 13 ps. After the corrections below, the registers arrive over
@@ -431,7 +436,7 @@ starts from a balanced tree:
   closest together.
 * The 60 gates and leaf buffers whose registers lie furthest beyond 20 ps
   from the median driver are corrected. An early one, most often a gate
-  copy of one to three flops at ICGx1, gets one or two BUFx2 beside it at
+  copy of one to three flops, gets one or two BUFx2 beside it at
   its clock input, whichever count brings its registers nearest the
   median. A late one is tried on the four nearest trunk nets whose arrival
   would correct it, and keeps the best. Early gates were first moved to

@@ -157,3 +157,60 @@ database:
 So the kept clock wires hold the clock figures of the ECO within 2 ps
 everywhere but at its latest leaf, where the coupling of the new signal
 wires costs 5 ps of arrival and 3.9 ps of clock slew.
+
+Clock slew probe on the build's databases
+-----------------------------------------
+
+The causes of both ECO clock misses were read on the build's routed
+databases (``18_route_repair.odb`` with ``18_route_repair_check1.spef``,
+``io_eco.odb`` with ``io_eco_check1.spef``): an exploratory script, not
+part of the flow, timed every clock gate and tree buffer at TT and gave
+the worst slew among its loads.
+
+* ``lanes[1].decoder.g_descriptor[1].value[23]`` is not on a late leaf,
+  as the section above supposed: it arrives at 342.3 ps at SS, near the
+  mean. Its driver is ``clock_gate_copy_127``, an ICGx1 on two flops
+  28.6 um apart, whose loads saw 56.5 ps in the base and 60.4 ps in the
+  ECO. The three ICGx1 copies with the longest nets (25 to 29 um) were
+  the three worst gates of the block at TT (54.2 to 56.5 ps); no larger
+  gate exceeded 46.8 ps. With the same extracted wires, an ICGx2 in its
+  place gives 30.8 ps. Commit 07a4b22 makes ICGx2 the smallest gate.
+* The latest register of both databases is ``packer.m_axis_tvalid``,
+  alone on the leaf split buffer ``leaf_split_2`` at (204.2, 137.2) um, in
+  the north-east corner beside the north edge, where the ECO puts the
+  output stream's ports. That buffer hangs on ``clknet_2_3_0_clk_regs``,
+  a second-level net of the free registers' subtree: one BUFx12 at
+  (136.9, 92.3) um drives 11 buffers over 166 um (half perimeter), three
+  of them leaf split buffers. The net's loads saw 31 to 120 ps of slew at
+  TT in the base and up to 134 ps in the ECO, at ``leaf_split_2/A``. The
+  register's clock went from 372.2 to 377.2 ps at SS, while the next
+  latest registers, on the same net's leaf buffers, moved by 0.2 ps
+  (371.7 to 371.9 ps). So the 5 ps of ``make check-eco`` are one flop at
+  the end of a long trunk wire, beside the ECO's new port wires. A BUFx24
+  in the BUFx12's place gives 115 ps on the same wires, so the wire, not
+  the driver, sets that slew. The other three second-level nets of that
+  subtree span 102 to 138 um with 72 to 89 ps.
+* The router moved 14 and 11 of the kept clock nets in the ECO's two
+  routing rounds (its own lines: ``clock nets kept 1107, whose wires or
+  guides moved 14: clknet_leaf_72_clk clknet_0_axil_clk_regs
+  clknet_3_1__leaf_clk clknet_0_clk clk_regs clknet_0_clk_regs ...``),
+  among them the subtree's root nets ``clk_regs`` and
+  ``clknet_0_clk_regs``. The minimum and mean arrivals stayed within 2 ps,
+  so those moves did not shift the subtree as a whole.
+
+Trials of a remedy for the long second-level nets are in run tree-3.
+
+I/O ECO record
+--------------
+
+``signoff run signoff/ansd_eco.toml --record -D base=build/flow/18_route_repair.odb
+-D eco=build/eco -j 4`` ran again on the build's ECO database to its end
+(2,466 s)::
+
+    figures: ... cell_area_um2=7392.9 wire_length_um=3.0921e+05 power_mw=70.583 ... setup_slack_ns=0.096069 hold_slack_ns=0.002771 timed_endpoints=48974 ...
+    SIGNOFF FAIL ansd_eco (not signed off): 27 passed; failed: clocks; not applicable: lock, antenna, rebuilt, levels, faults, record
+
+The failed ``clocks`` check is the clock pin slew above. Its figures
+replace run eco-2's ECO rows of ``runs/signoff.csv`` (commit fe71ec5), so
+that the release run's ``record`` check compares the ECO with a database
+of this flow.

@@ -301,7 +301,7 @@ buffers are those in the database at the stage reached.
      - not measured
      - not measured
      - route-14.rst
-   * - release-1.1
+   * - release-1.1 (build)
      - 81d38dc, moved to 743c37e, 642a003 and 6ea1671 while it ran
      - build of both revisions from an empty folder by make signoff; base: SIGNOFF PASS (--record run), check-clock fails on one macro lead (29.5 ps against 30); ECO: clock pin slew 60.4 ps at TT fails sign-off, check-eco's clock comparison fails by 5 ps at the latest register; not a release
      - +106.7
@@ -313,3 +313,15 @@ buffers are those in the database at the stage reached.
      - 1,559
      - 7,384
      - release-1.1.rst
+   * - tree-3
+     - 07a4b22 (T1), tree-3.patch (T2, T3)
+     - trials of the tree stage on the release 1.1 build's placed database: ICGx2 as the smallest gate with c3a8e47's BUFx8 macro buffers (span 61.5 ps at SS on placement parasitics, kept); copies of long trunk nets' drivers at the far half (63.5 ps) or beside the driver (65.1 ps), not kept
+     - not measured
+     - not measured
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - tree-3.rst

@@ -14,11 +14,11 @@ on the east edge. The I/O ECO revision is made on the routed base and moves
 the output stream to the north edge with longer stream budgets. Its clock
 tree, macros, keep-out, power grid and outline are those of the base.
 
-Every figure below names the run it comes from. The figures of release
-1.1's flow come from its build (run release-1.1), which has not been
-released: release 1.0's signed-off databases are those of runs route-5
-(base) and eco-2 (I/O ECO), whose figures are kept below where the build
-has none.
+Every figure below names the run it comes from. Release 1.1's figures
+come from its release run (run release-1.1, section Release run, commit
+fe71ec5), for both revisions. Release 1.0's signed-off databases are those
+of runs route-5 (base) and eco-2 (I/O ECO), whose figures are kept below
+for comparison.
 
 Hand-off views
 --------------
@@ -61,9 +61,11 @@ threads and passed the same checks; the read-back function-mode
 constraints gave setup +309.7 ps and hold +12.2 ps at TT, the sign-off
 slacks of that run. The ECO revision's views of run eco-2 took 188 seconds
 and passed them too, with setup +310.0 ps and hold +13.9 ps at TT, again
-sign-off's. The base revision's views of the release 1.1 build took 192
-seconds and passed the same checks, with setup +321.5 ps and hold +8.4 ps
-at TT, that build's sign-off slacks. Each corner's model is written in a
+sign-off's. In release 1.1's release run the base revision's views took
+149 seconds and the ECO revision's 168 seconds on 4 threads; both passed
+the same checks, and the read-back gave setup +341.2 ps and hold +8.4 ps
+(base) and setup +276.0 ps and hold +7.8 ps (ECO) at TT, the sign-off
+slacks of that run. Each corner's model is written in a
 session of its own with only that corner loaded.
 
 Timing models
@@ -91,9 +93,12 @@ signed off on the netlist and SPEF, or keep that margin.
 ======  ===================  ===================  ==================  ============
 Corner  Clock tree path min  Clock tree path max  Output spread       Run
 ======  ===================  ===================  ==================  ============
-SS      243.8 ps             340.7 ps             39.4 ps             release-1.1
-TT      180.6 ps             269.2 ps             22.9 ps             release-1.1
-FF      145.0 ps             227.7 ps             18.6 ps             release-1.1
+SS      227.1 ps             338.1 ps             40.0 ps             release-1.1
+TT      172.2 ps             260.6 ps             23.2 ps             release-1.1
+FF      141.1 ps             220.2 ps             18.3 ps             release-1.1
+SS      226.2 ps             340.6 ps             49.1 ps             release-1.1 ECO
+TT      171.5 ps             258.8 ps             24.9 ps             release-1.1 ECO
+FF      140.6 ps             215.6 ps             19.2 ps             release-1.1 ECO
 SS      285.8 ps             419.3 ps             35.7 ps             route-5
 TT      218.7 ps             324.2 ps             22.7 ps             route-5
 FF      180.2 ps             269.2 ps             17.7 ps             route-5
@@ -102,8 +107,9 @@ TT      212.0 ps             316.5 ps             23.8 ps             eco-2
 FF      173.9 ps             262.3 ps             17.7 ps             eco-2
 ======  ===================  ===================  ==================  ============
 
-Rows of runs release-1.1 (the new tree) and route-5 are the base
-revision's, rows of run eco-2 the ECO revision's on release 1.0's tree.
+Rows of run release-1.1 are release 1.1's (release run), those marked ECO
+the I/O ECO revision's. Rows of route-5 are release 1.0's base revision
+and rows of eco-2 its ECO revision, on release 1.0's tree.
 
 The 41 ports without an arc are those that no logic reads or drives:
 address bits 1 and 0 of both AXI4-Lite address channels, ``s_axil_wdata``
@@ -186,17 +192,21 @@ Clocks
 ``clk`` runs at 850 MHz (1176 ps) and enters on the south edge. The budgets
 count from the mean arrival at the registers, so the SoC must clock the
 block's neighbours at that time. This is the insertion delay that its own
-tree has to match: at SS, 338.1 ps after the edge at the pin in the base
-revision of the release 1.1 build, against 396.1 ps in release 1.0's base
-(run route-5) and 390.6 ps in its ECO revision (run eco-2).
+tree has to match: at SS, 338.8 ps after the edge at the pin in release
+1.1's base revision and 337.7 ps in its ECO revision (run release-1.1),
+against 396.1 ps in release 1.0's base (run route-5) and 390.6 ps in its
+ECO revision (run eco-2).
 
 ==========  ==========================  =======  ==========================  ============  ============
 Corner      ``clk`` registers,          Skew     AXI4-Lite registers,        Macro lead    Run
             min, mean, max                       min, mean, max
 ==========  ==========================  =======  ==========================  ============  ============
-SS          301.0, 338.1, 372.2 ps      71.2     322.4, 337.8, 346.7 ps      29.5 to 62.9  release-1.1
-TT          225.3, 252.1, 291.9 ps      66.5     245.1, 254.7, 260.7 ps      19.9 to 49.4  release-1.1
-FF          181.3, 203.3, 245.5 ps      64.2     200.7, 207.1, 211.7 ps      14.5 to 41.7  release-1.1
+SS          298.4, 338.8, 368.8 ps      70.3     320.2, 335.5, 344.5 ps      49.7 to 81.4  release-1.1
+TT          224.8, 252.4, 282.4 ps      57.6     243.3, 252.9, 259.0 ps      30.9 to 58.7  release-1.1
+FF          181.3, 203.6, 237.3 ps      56.0     199.1, 205.6, 210.3 ps      20.8 to 45.9  release-1.1
+SS          298.0, 337.7, 371.3 ps      73.3     319.2, 334.6, 343.5 ps      52.7 to 81.2  1.1 ECO
+TT          224.5, 251.4, 280.5 ps      56.1     242.6, 252.2, 258.3 ps      33.2 to 58.4  1.1 ECO
+FF          181.3, 202.7, 232.4 ps      51.2     198.6, 205.2, 209.8 ps      22.7 to 45.5  1.1 ECO
 SS          334.7, 396.1, 454.2 ps      119.5    386.7, 396.4, 404.1 ps      34.5 to 74.7  route-5
 TT          250.3, 299.1, 349.3 ps      99.0     290.5, 296.2, 301.4 ps      28.2 to 54.7  route-5
 FF          203.1, 244.2, 288.9 ps      85.8     236.3, 239.7, 243.4 ps      25.0 to 43.8  route-5
@@ -212,9 +222,12 @@ In release 1.0 the ECO revision kept the tree's cells and placement, but
 its routing round routed the clock nets again, so its arrivals were its
 own (run eco-2): the register mean at SS was 5.5 ps earlier than the
 base's and the skew 11.5 ps smaller. Release 1.1's flow keeps every clock
-net's wires through the ECO's routing rounds. One macro's lead in the
-build, 29.5 ps at SS, is under the 30 ps that ``make check-clock`` asks
-for; commit c3a8e47 gives the macros' clock buffers more drive.
+net's wires through the ECO's routing rounds: the rows marked 1.1 ECO
+(run release-1.1) are within 2 ps of the base's in every minimum and mean
+and at TT, but the latest register is 2.5 ps later at SS and 4.9 ps
+earlier at FF, where the ECO's new signal wires run beside the kept clock
+wires; ``make check-eco`` allows 2 ps, so this is listed as open. For
+timing at the top, the ECO revision should use its own rows.
 
 AXI4-Lite clock
 ~~~~~~~~~~~~~~~
@@ -272,7 +285,8 @@ No chain ends on the first stage of a reset pipeline, and no chain mixes the
 two clock branches. The chains are ordered again by clock leaf after the
 tree is built, which keeps each chain's flops and its last flop. The scan
 shift simulation passed on the final netlists of runs route-5 and eco-2,
-and on the base's of the release 1.1 build (16 chains in 1,011 cycles).
+and on both revisions' final netlists in release 1.1's release run (16
+chains in 1,011 cycles).
 
 Keep-out
 --------
@@ -299,12 +313,13 @@ by M5 straps at a 2.7 um pitch over the macro.
 The specification allows a static drop of 3% on each rail, from the SoC's
 supply to the cells. The block's own share, measured by sign-off, was
 0.54% (3.76 mV) in run route-5, with 70.9 mW of workload power
-at TT, of which 62.4 mW is the macros' estimated power, and 0.53%
-(3.74 mV) on ``VDD`` and 0.43% (2.98 mV) on ``VSS`` in the base of the
-release 1.1 build, with 70.54 mW. That leaves 2.46%,
-about 17 mV at the 0.7 V of TT, for the SoC's grid, bumps and package down
-to the block's M7 pins. The ECO revision's drop was 0.54% (3.77 mV) in run
-eco-2, with 71.0 mW of workload power.
+at TT, of which 62.4 mW is the macros' estimated power. In release 1.1's
+release run (run release-1.1) it is 0.58% (4.03 mV) on ``VDD`` and 0.43%
+(3.04 mV) on ``VSS`` in both revisions, with 70.56 mW (base) and 70.60 mW
+(ECO) of workload power. That leaves 2.42%, about 17 mV at the 0.7 V of
+TT, for the SoC's grid, bumps and package down to the block's M7 pins.
+The ECO revision's drop was 0.54% (3.77 mV) in run eco-2, with 71.0 mW of
+workload power.
 
 Memory macro views
 ------------------
@@ -333,7 +348,7 @@ Base       every port, output, clock, reset    the next state of                
            and macro input, and the next       ``registers.transfer_bytes[1]``
            state of 11,403 of the 11,404
            registers
-I/O ECO    the same                            the same register                   route-8
+I/O ECO    the same                            the same register                   route-8, release-1.1
 =========  ==================================  ==================================  ======================
 
 The one register that is not proved holds bit 1 of the number of bytes in

@@ -401,17 +401,22 @@ the same depth through the free registers' subtree, whose trunk crosses
 buffers). The mean register arrives at 338.1 ps at SS, against 390 to
 396 ps on release 1.0's tree, which had two buffer levels below every
 gate and delay buffers ahead of the gates to balance them (runs route-5
-and tree-1).
+and tree-1). Release 1.1's release run, with BUFx8 macro buffers and no
+ICGx1, has the same levels: its largest insertion delay is 368.8 ps at SS,
+at ``packer.staging[5].send_data_q[63]`` behind an ICGx5 copy on a
+cluster buffer, and its mean 338.8 ps (run release-1.1, release run).
 
 The skew follows from the same levels. The last cell's delay varies most:
-a gate of one flop took about 25 ps at ICGx1 (run tree-2; the smallest gate is now ICGx2), a gate of 20 flops at ICGx5
+a gate of one flop took about 25 ps at ICGx1 (run tree-2; the smallest
+gate is now ICGx2), a gate of 20 flops at ICGx5
 with a slow input edge about 73 ps, and the cluster buffers add up to
 30 ps more between a light and a heavy leaf (run tree-2). The H-tree adds
 about 13 ps. After the corrections below, the registers arrive over
 62.6 ps at placement (run tree-2, trial b) and over 71.2 ps at SS on the
 routed database of the release 1.1 build; routing has added 7 to 12 ps to
 the placement span (route-8: 106 to 118 ps; route-12: 78.5 to 85.8 ps;
-the build: 62.6 to 71.2 ps). The release's target is 80 ps at SS on the
+the build: 62.6 to 71.2 ps; the release run: 61.5 to 70.3 ps, runs
+tree-3 and release-1.1). The release's target is 80 ps at SS on the
 routed database, which ``make check-clock`` holds: a placement span of
 about 65 ps leaves 15 ps for routing, more than the 12 ps seen.
 

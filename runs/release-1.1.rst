@@ -1,5 +1,14 @@
-release-1.1: the build of release 1.1 from an empty folder, not yet a release
-=============================================================================
+release-1.1: the build of release 1.1, and its release run
+==========================================================
+
+This record holds two runs of ``make signoff THREADS=8
+SIGNOFF_FLAGS=--release`` from an empty build folder: first the build of
+release 1.1, which is not a release (the sections up to the I/O ECO
+record), then the release run itself (section Release run), which is
+release 1.1.
+
+The build
+---------
 
 ``make signoff THREADS=8 SIGNOFF_FLAGS=--release`` in a clean clone of
 main with ``build/`` linked to an empty folder, started at 00:12 on commit
@@ -214,3 +223,213 @@ The failed ``clocks`` check is the clock pin slew above. Its figures
 replace run eco-2's ECO rows of ``runs/signoff.csv`` (commit fe71ec5), so
 that the release run's ``record`` check compares the ECO with a database
 of this flow.
+
+Release run
+-----------
+
+``make signoff THREADS=8 SIGNOFF_FLAGS=--release`` in a clean clone of
+main at commit fe71ec5, with ``build/`` linked to an empty folder, started
+at 05:55:56 and was left alone until it ended: the checkout did not move,
+and both sign-off runs are the Makefile's own ``--release`` runs. The
+tree is that of run tree-3, trial T1 (BUFx8 macro clock buffers and ICGx2
+as the smallest gate); its placement figures are T1's to 0.1 ps
+(``registers 11384 arrival min 330.1 mean 362.0 max 391.6 ps``).
+
+Stage times of the base, 8 threads: synthesis 89 s; floorplan to
+placement repair (``2_floorplan`` to ``11_repair``) 460 s; ``12_cts``
+2,006 s; ``12_restitch`` to ``15_route_hold_shift`` 506 s; ``16_route``
+2,077 s; ``17_final`` 20 s; ``18_route_repair`` 3,610 s (one round);
+GDS 9 s. The base's GDS was written at 08:20:46, 2 h 24 min 50 s after the
+start.
+
+Base revision
+~~~~~~~~~~~~~
+
+The routed repair's first check found hold at -1.3 ps at FF on two
+endpoints and one pin inside the 10% slew margin at each corner, none
+over its limit::
+
+    check0 func FF before: hold worst -1.3 ps, 2 endpoints below zero; setup worst 438.4 ps
+    check0 slew FF checked: max slew 299.7 ps against 320.0 ps (6.4% left), ... 0 slew and 0 capacitance violations; hold worst -1.3 ps
+
+The round added 102 hold buffers (1 at SS, 2 at TT, 99 at FF); its slew
+sessions changed no cell (``within the 10% margin, but the repair changed
+no cell``). The routing round routed every signal wire again around the
+kept clock wires, and the second check passed::
+
+    check1 func FF before: hold worst 1.3 ps, 0 endpoints below zero; setup worst 436.3 ps
+    check1 shift FF before: hold worst 0.6 ps, 0 endpoints below zero; setup worst 6729.4 ps
+    check1 slew SS checked: max slew 315.7 ps against 320.0 ps (1.3% left), ... 0 slew and 0 capacitance violations; hold worst 10.8 ps
+    check1: no hold slack below zero and no pin over its limit; the database of routing round 1 is the stage's
+
+The new route left ``builder.table_write_enable[11]$_SDFF_PP0_/D`` at
+315.7 ps at SS, 1.3% under the limit. The stage starts another round only
+on a miss (a hold slack below zero or a pin over its limit), since each
+round routes every signal wire again (about 30 minutes), so that pin was
+not repaired; it is the block's worst signal slew, and sign-off reads the
+same figure.
+
+Sign-off (the Makefile's ``signoff run signoff/ansd.toml --release -j 6``)::
+
+    PASS  clocks       13 of 13 items passed, 625 s
+    PASS  record       15 of 15 items passed, 0 s
+    SIGNOFF PASS ansd: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+The lock check is not applicable in the clone, where the tool found no
+lock to compare with; ``signoff lock`` in the project's working checkout
+passes. The worst
+setup path at SS is ``lanes[5].fifo.read_pointer[0]`` to
+``lanes[5].decoder.window[28]`` D (+104.4 ps); no clock gate's enable is
+the worst path any more (release 1.0, run route-8: ``parser.skid_head[10]``
+to ``parser.head_gate.gate/ENA``, +91.9 ps). The worst hold is +0.6 ps in
+shift mode at FF, ``scan_in[14]`` to ``builder.table_write_enable[10]`` SI.
+
+Own checks: ``check-floorplan``, ``check-reset``, ``check-routed`` (24 of
+44,931 cells SLVT, 0.05%), ``check-clock`` and ``cell-report`` pass, and
+the scan shift of the final netlist passes (16 chains in 1,011 cycles)::
+
+    corner result seconds clk_regs clk_min    mean     max    skew axil_regs axil_min    mean     max    skew lead_min lead_max
+    SS     pass        54    11384   298.4   338.8   368.8    70.3        72    320.2   335.5   344.5    24.3     49.7     81.4
+    TT     pass        52    11384   224.8   252.4   282.4    57.6        72    243.3   252.9   259.0    15.7     30.9     58.7
+    FF     pass        49    11384   181.3   203.6   237.3    56.0        72    199.1   205.6   210.3    11.2     20.8     45.9
+    cells: hold 1434, tree 840, repair 1949, logic 40322; placed standard cells, taps and fill left out: 44931
+
+The macro leads at SS are 49.7 to 81.4 ps, against 29.5 ps at least in the
+release 1.1 build: the BUFx8 macro buffers settle the ``macro-lead`` item.
+
+``make views-base`` (4 threads, 149 s) wrote the hand-off views; every
+corner's model matches the timer on 387 ports, and the read-back at TT
+gave setup +341.2 ps and hold +8.4 ps, sign-off's figures. Clock tree
+paths to the port registers: SS 227.1 to 338.1 ps, TT 172.2 to 260.6 ps,
+FF 141.1 to 220.2 ps.
+
+I/O ECO revision
+~~~~~~~~~~~~~~~~
+
+The Makefile built the ECO while the base was signed off. The pin stage
+(``io_eco_pins``, 2,033 s) moved 155 pins and routed every signal wire
+again around the kept wires of 1,103 clock nets::
+
+    nets changed: 408, signal wires removed: 44526, clock nets kept: 1103, of them with a non-default rule: 10
+    detailed route: 0 violations; clock nets kept 1103, whose wires or guides moved 15: gated_clock_copy_374 clknet_0_clk clknet_leaf_42_clk_regs clk_regs clknet_0_axil_clk ...
+
+The routed repair (``io_eco``) found hold at -2.7 ps at FF on one endpoint,
+added 45 hold buffers, routed once more (8 clock nets moved), and its
+second check passed: hold +9.4, +7.8 and +3.4 ps at SS, TT and FF, setup
++104.3 ps at SS, worst slew 274.4 ps at FF on its extracted wires.
+
+Sign-off (the Makefile's ``signoff run signoff/ansd_eco.toml --release -j 8``)::
+
+    PASS  clocks       13 of 13 items passed, 296 s
+    PASS  record       15 of 15 items passed, 0 s
+    SIGNOFF PASS ansd_eco: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+
+The clock pin slew at TT is 45.9 ps (the build's ECO: 60.4 ps), which
+settles the ``eco-clock-slew`` item. Then the Makefile's own checks of the
+ECO:
+
+* ``make check-eco-changes``: ``pass  301 of 44632 standard cells
+  changed, 0.67%, limit 4.0%`` (101 added, 45 resized, 155 moved).
+* ``make check-eco``: routed (33 of 45,032 cells SLVT, 0.07%), cell
+  report (1,482 hold buffers, 840 tree cells, 45,032 cells) and the scan
+  shift of its netlist (16 chains in 1,011 cycles) pass. The clock check
+  passes its own limits (register skew 73.3, 56.1 and 51.2 ps at SS, TT and
+  FF; macro leads 52.7 to 81.2 ps at SS) but fails the comparison with the
+  base at the latest register::
+
+    check_clock: SS clk_max 371.3 against 368.8 ps, over 2 ps apart
+    check_clock: SS clk_skew 73.3 against 70.3 ps, over 2 ps apart
+    check_clock: FF clk_max 232.4 against 237.3 ps, over 2 ps apart
+    check_clock: FF clk_skew 51.2 against 56.0 ps, over 2 ps apart
+    check_clock: FAIL
+
+  Every minimum and mean of both clocks, every TT figure and every
+  ``axil_clk`` figure is within 2 ps (the means 0.4 to 1.1 ps earlier).
+
+  Read register by register on both databases' final extraction (the
+  exploratory script of the clock slew probe): at SS the latest register
+  of both is ``packer.staging[5].send_data_q[63]``, behind
+  ``clock_gate_copy_556`` on ``clknet_leaf_39_clk`` in the packer, beside
+  the output stream that the ECO moves to the north edge; its clock went
+  from 368.8 to 371.3 ps. At FF the latest of both is
+  ``lanes[5].decoder.length_error`` on ``clkbuf_leaf_34_clk_regs``, below
+  the 102 um second-level net ``clknet_2_2_0_clk_regs``; its clock went
+  from 237.3 to 232.4 ps. So the new signal wires moved two registers'
+  clocks, one later and one earlier, by more than the comparison allows.
+
+The command ended with exit status 2 at 10:16:40, 4 h 20 min 43 s after it
+started (``/usr/bin/time``: 20.9 GB of peak memory), with that comparison
+as its only failure. ECO stage times: ``io_eco_pins`` 2,033 s,
+``io_eco`` 3,331 s (one round), GDS 9 s; the ECO's GDS was written at 09:50:22, and its sign-off and checks took the remaining 26 minutes.
+
+``make views-eco`` (4 threads, 168 s) wrote the ECO's views; every
+corner's model matches the timer, and the read-back at TT gave setup
++276.0 ps and hold +7.8 ps, sign-off's figures. Clock tree paths to the
+port registers: SS 226.2 to 340.6 ps, TT 171.5 to 258.8 ps, FF 140.6 to
+215.6 ps.
+
+Against release 1.0
+~~~~~~~~~~~~~~~~~~~
+
+Release 1.0's figures are from its release run (runs/release-1.0.rst).
+
+=========================================  =================  =================  =================  =================
+Figure                                     1.0 base           1.1 base           1.0 I/O ECO        1.1 I/O ECO
+=========================================  =================  =================  =================  =================
+sign-off under the release bars            PASS (28)          PASS (28)          PASS (29)          PASS (29)
+setup at SS, function mode                 +85.2 ps           +104.4 ps          +88.2 ps           +104.3 ps
+hold, worst                                +4.3 ps            +0.6 ps            +4.6 ps            +3.4 ps
+power at TT on the workload                70.95 mW           70.56 mW           71.00 mW           70.60 mW
+cell area                                  7,909.1 um2        7,377.2 um2        7,915.7 um2        7,387.9 um2
+wire length                                315,180 um         301,214 um         323,350 um         309,221 um
+register skew of clk at SS (check-clock)   119.5 ps           70.3 ps            not given          73.3 ps
+hold buffers (cell-report)                 4,272              1,434              not given          1,482
+placed cells, taps and fill left out       49,721             44,931             not given          45,032
+ECO cell changes                           none               none               250, 0.51%         301, 0.67%
+own checks                                 pass               pass               pass               clock comparison
+                                                                                                    fails (2.5 ps at
+                                                                                                    SS, 4.9 ps at FF)
+whole command, 8 threads                   5 h 59 min         4 h 21 min
+=========================================  =================  =================  =================  =================
+
+Decision
+~~~~~~~~
+
+Both revisions sign off under the release bars from one command on an
+empty folder, and every own check passes but one: ``make check-eco``'s
+comparison of the ECO's clock with the base's, which allows 2 ps and
+found the latest ``clk`` register 2.5 ps later at SS and 4.9 ps earlier at
+FF. Three different attempts at that target have missed it: routing only
+the changed nets around the kept clock wires did not converge (run
+reroute-1); routing every signal wire around the kept clock wires with
+their rules kept moved the latest register by 5.0 ps (the build above);
+and the same round on the tree without ICGx1 gates moved it by 2.5 and
+4.9 ps (this run). What limits it is the coupling of the ECO's new signal
+wires to the kept clock wires, largest at the ends of the long
+second-level nets of the free registers' subtree (the clock slew probe
+above), which the router does not see. The item stays in
+``signoff/pending`` as ``eco-clock-wires`` with these figures, and
+release 1.1 goes on from this run's databases, which sign off: commit
+fe71ec5, tagged ``v1.1``.
+
+Pictures and weaknesses
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``runs/img/release-1.1-base.png`` (``make image``) and
+``runs/img/release-1.1-eco.png`` (the same script on ``io_eco.def``) are
+the routed revisions of this run; the ECO's output stream pins sit on the
+north edge.
+
+* The base's worst signal slew, 315.7 ps at SS, is 1.3% under its limit
+  after the routed repair's last route, which the stage does not repair
+  without a miss (above).
+* The base's worst hold is +0.6 ps in shift mode at FF and +1.3 ps in
+  function mode at FF, both from ``scan_in[14]`` into the first flop of
+  chain 14: the routed repair's margin of 5 ps is applied to the paths it
+  repairs, not to every path.
+* The ECO's clock moves by up to 4.9 ps against the base's at its latest
+  registers (the open item), so the ECO revision's own clock figures and
+  views are the ones to use at the top.
+* The runs of ``signoff run ... --record`` that renewed ``runs/signoff.csv``
+  from this run's databases ran after it, in a second clone of fe71ec5
+  linked to the same build folder.

@@ -325,3 +325,15 @@ buffers are those in the database at the stage reached.
      - not reached
      - not reached
      - tree-3.rst
+   * - release-1.1 (release run)
+     - fe71ec5
+     - make signoff THREADS=8 SIGNOFF_FLAGS=--release from an empty folder in one command, 4 h 21 min: base SIGNOFF PASS (28) and every own check passes (skew 70.3 ps at SS, 1,434 hold buffers); ECO SIGNOFF PASS (29), 0.67% of cells changed, check-eco's clock comparison fails (latest register 2.5 ps later at SS, 4.9 ps earlier at FF); release 1.1, tagged v1.1
+     - +104.4 (ECO +104.3)
+     - 0
+     - +0.6 (ECO +3.4)
+     - 0
+     - 0
+     - 44,931 (ECO 45,032)
+     - 1,434 (ECO 1,482)
+     - 7,377 (ECO 7,388)
+     - release-1.1.rst

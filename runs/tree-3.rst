@@ -1,5 +1,5 @@
 tree-3: the smallest clock gate, and copies of long trunk nets' drivers
-======================================================================
+=======================================================================
 
 Trials of the tree stage (``flow/cts.tcl``) on the placed database of the
 release 1.1 build (``11_repair.odb`` of run release-1.1, which main

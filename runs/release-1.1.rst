@@ -430,6 +430,20 @@ north edge.
 * The ECO's clock moves by up to 4.9 ps against the base's at its latest
   registers (the open item), so the ECO revision's own clock figures and
   views are the ones to use at the top.
-* The runs of ``signoff run ... --record`` that renewed ``runs/signoff.csv``
-  from this run's databases ran after it, in a second clone of fe71ec5
-  linked to the same build folder.
+
+Record of the release databases
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``runs/signoff.csv`` was renewed from this run's databases by
+``signoff run signoff/ansd.toml --record -j 4`` and ``signoff run
+signoff/ansd_eco.toml --record -D base=build/flow/18_route_repair.odb
+-D eco=build/eco -j 8``, in a second clone of fe71ec5 linked to the same
+build folder, after the release run's own sign-off runs::
+
+    SIGNOFF PASS ansd: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS ansd_eco: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+
+Their figures equal the release run's (setup +104.4 and +104.3 ps, hold
++0.6 and +3.4 ps, 70.56 and 70.60 mW). The release run's own ``record``
+checks compared against the rows before them: the base's from the build,
+the ECO's from the build's ECO record above.

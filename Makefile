@@ -133,7 +133,7 @@ gds: route_repair
 # corner in both modes, and after any repair a route of every signal wire with
 # the clock wires kept; slew and capacitance are checked on the extracted
 # wires at SS, TT and FF. Its database is the final one.
-ROUTE_REPAIR := flow/route_repair.sh flow/route_repair.tcl flow/timing_session.tcl flow/route_repair_route.tcl flow/extract.tcl \
+ROUTE_REPAIR := flow/route_repair.sh flow/route_repair.tcl flow/timing_session.tcl flow/route_repair_route.tcl flow/extract.tcl flow/clock_nets.tcl \
                 flow/extract_session.tcl flow/icg_liberty.py flow/reroute.tcl flow/route_slew.tcl flow/routing.tcl flow/open.tcl \
                 flow/settings.tcl
 
@@ -166,6 +166,11 @@ views-eco:
 	@$(call hand_off,$(ECO_DB),$(ECO_GDS),constraints/eco_func.sdc,constraints/eco_shift.sdc,eco)
 
 # I/O ECO revision
+# Its routing rounds route only the changed nets, in a scratch session
+# where every other wire is held as a special wire, so that the frozen
+# tree's wires and their neighbours stay as the base left them.
+HELD_ROUND := flow/reroute_held.tcl flow/held_route.py
+
 # The output stream moves to the north edge and both streams get their new
 # budgets, on the base's final routed database, which BASE_DB names.
 ECO_BUILD := build/eco
@@ -177,13 +182,14 @@ ECO_STAGE := flow/stage.sh $(ECO_BUILD)
 
 io_eco_pins: route_repair
 	@IN=$(BASE_DB) OUT=$(ECO_BUILD)/io_eco_pins.odb SDC=$(ECO_SDC) $(ECO_STAGE) io_eco_pins \
-	  "$(BASE_DB) flow/io_eco.tcl flow/reroute.tcl flow/routing.tcl flow/open.tcl flow/settings.tcl $(ECO_SDC) constraints/func.sdc" \
+	  "$(BASE_DB) flow/io_eco.tcl $(HELD_ROUND) flow/clock_nets.tcl flow/routing.tcl flow/open.tcl flow/settings.tcl $(ECO_SDC) constraints/func.sdc" \
 	  $(OPENROAD) flow/io_eco.tcl
 
-# Hold repair of the ECO's routed database, as in the base's route_repair
+# Hold repair of the ECO's routed database, as in the base's route_repair,
+# but with routing rounds that route only the changed nets
 io_eco: io_eco_pins
-	@$(ECO_STAGE) io_eco "$(ECO_BUILD)/io_eco_pins.odb $(ROUTE_REPAIR) constraints/eco_func.sdc constraints/eco_shift.sdc constraints/func.sdc constraints/shift.sdc" \
-	  flow/route_repair.sh $(ECO_BUILD)/io_eco_pins.odb $(ECO_BUILD)/io_eco.odb constraints/eco_func.sdc constraints/eco_shift.sdc
+	@$(ECO_STAGE) io_eco "$(ECO_BUILD)/io_eco_pins.odb $(ROUTE_REPAIR) $(HELD_ROUND) constraints/eco_func.sdc constraints/eco_shift.sdc constraints/func.sdc constraints/shift.sdc" \
+	  env ROUTE_ROUND=held flow/route_repair.sh $(ECO_BUILD)/io_eco_pins.odb $(ECO_BUILD)/io_eco.odb constraints/eco_func.sdc constraints/eco_shift.sdc
 
 io_eco_gds: io_eco
 	@PRODUCT=$(ECO_BUILD)/io_eco.gds $(ECO_STAGE) io_eco_gds "$(ECO_BUILD)/io_eco.def flow/gds.sh" \

@@ -255,8 +255,8 @@ report_checks -path_delay max -to $stream_outputs -group_path_count 5 -format fu
 report_checks -path_delay max -from $stream_inputs -group_path_count 5 \
   -format full_clock_expanded -fields {slew cap input_pins fanout} -digits 1 >> $base.paths
 
-# Routing round
-source [file join [file dirname [info script]] reroute.tcl]
+# Routing round: the changed nets alone, every other wire held
+source [file join [file dirname [info script]] reroute_held.tcl]
 set report [open $base.rpt a]
 puts $report "routing round: [dict size $touched] nets changed, $attempts detailed routes, $violations violations,\
   [dict size $clock_nets] clock nets kept, $clock_wires_moved of them moved"

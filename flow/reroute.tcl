@@ -41,26 +41,9 @@ if {[dict size $touched] == 0} {
   return
 }
 
-# Clock nets: the CLOCK signal type, which the tree builder and the tree
-# stage give every net of the tree, or a clock pin on the net
-set clock_nets {}
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
-  set clock [expr {[$net getSigType] eq "CLOCK"}]
-  foreach iterm [$net getITerms] {
-    if {[[$iterm getMTerm] getSigType] eq "CLOCK"} {
-      set clock 1
-    }
-  }
-  if {$clock} {
-    dict set clock_nets [$net getName] $net
-  }
-}
-dict for {name net} $touched {
-  if {[dict exists $clock_nets $name]} {
-    error "net $name to route again is a clock net"
-  }
-}
+# Clock nets, and none of them to route again
+source [file join [file dirname [info script]] clock_nets.tcl]
+set clock_nets [round_clock_nets $block $touched]
 
 # Wire shapes of a net as the decoder reads them: layers, points and vias.
 # Rule and taper marks are left out: the shapes are what the timing sees.

@@ -15,8 +15,9 @@
 # repairing every endpoint below HOLD_MARGIN ps (5 unless set), then slew
 # and capacitance at each corner, repairing every pin within 10% of its
 # limit. The routing round (flow/route_repair_route.tcl) then routes every
-# signal wire again with the clock wires kept, and the next round checks
-# its result. A full route moves hold by several picoseconds either way
+# signal wire again with the clock wires kept, or, with ROUTE_ROUND=held in
+# the environment (the I/O ECO's repair), only the changed nets with every
+# other wire held, and the next round checks its result. A full route moves hold by several picoseconds either way
 # (run route-13: one scan input path lost 14 ps to a shorter wire), so the
 # check after it decides. The stage stops when a check still fails after
 # ROUTE_ROUNDS routing rounds (3 unless set).

@@ -32,8 +32,20 @@ if {[dict size $touched] == 0} {
   exit
 }
 
+# The routing round: every signal wire routed again with the clock wires
+# kept (flow/reroute.tcl), or with ROUTE_ROUND=held, as the I/O ECO's
+# repair runs, only the changed nets with every other wire held
+# (flow/reroute_held.tcl)
+set round_mode [expr {[info exists ::env(ROUTE_ROUND)] ? $::env(ROUTE_ROUND) : "full"}]
+if {$round_mode ni {full held}} {
+  error "ROUTE_ROUND must be full or held, not '$round_mode'"
+}
 remove_fillers
-source [file join [file dirname [info script]] reroute.tcl]
+if {$round_mode eq "held"} {
+  source [file join [file dirname [info script]] reroute_held.tcl]
+} else {
+  source [file join [file dirname [info script]] reroute.tcl]
+}
 
 # Fill
 filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R

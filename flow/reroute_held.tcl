@@ -1,0 +1,240 @@
+# Routing round of the I/O ECO: only the changed nets are routed, every other
+# wire is held
+# Sourced by a session that has removed the fillers, made its changes,
+# legalized the new cells and collected the nets to route again in touched
+# (name to dbNet). Sets attempts, violations, clock_nets and
+# clock_wires_moved, as flow/reroute.tcl does.
+#
+# The change order freezes the clock tree, and the ECO changes a few hundred
+# nets. Routing every signal wire again (flow/reroute.tcl) moved the
+# coupling of the kept clock wires all over the die: the latest register's
+# clock moved by 2.5 ps at SS and 4.9 ps at FF in the release 1.1 run, and
+# the router also moved 8 clock nets that it had been given as kept. The
+# detailed router moves the wires of any regular net near the ones it
+# routes, whatever their wire type or dont_touch, and leaves only special
+# nets alone. So the routing runs in a scratch session
+# (flow/held_route.py) on a copy of this database in which every routed
+# net outside touched is special, and this session takes back only the new
+# wires of the touched nets, opcode by opcode, each checked against the
+# scratch session's own. Every other wire, the clock tree's included,
+# stays exactly as it was.
+
+set reroute_report [file rootname $::env(OUT)]
+set attempts 0
+set violations 0
+set clock_nets {}
+set clock_wires_moved 0
+
+if {[dict size $touched] == 0} {
+  puts "nets routed again: 0"
+  return
+}
+
+# Clock nets, and none of them to route again
+source [file join [file dirname [info script]] clock_nets.tcl]
+set clock_nets [round_clock_nets $block $touched]
+
+# A wire's opcodes and operands, with a block via's operand as its name
+proc raw_wire {wire} {
+  set raw {}
+  if {$wire eq "NULL"} {
+    return $raw
+  }
+  set length [$wire length]
+  for {set i 0} {$i < $length} {incr i} {
+    set opcode [$wire getOpcode $i]
+    set operand [$wire getData $i]
+    if {($opcode & 0x1F) == 7} {
+      set operand [[odb::dbVia_getVia [$wire getBlock] $operand] getName]
+    }
+    lappend raw "$opcode:$operand"
+  }
+  return $raw
+}
+
+# Every wire outside touched, to compare after the round
+set held_wires {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+  if {[dict exists $touched [$net getName]]} continue
+  dict set held_wires [$net getName] [raw_wire [$net getWire]]
+}
+
+# Scratch sessions
+# The touched nets lose their wires and guides, and the scratch session
+# gets the database and their names. A held wire can stand where a moved or
+# new cell's pin must be reached: in the trials on the release 1.1 base, one
+# M2 short between a port buffer's new net and a held signal wire stayed
+# through every pass. So after a session that leaves violations, every held
+# net that a violation names, unless it is a clock net, joins the touched
+# nets, and the round runs again, up to three sessions.
+set scratch $reroute_report.held
+set python [file join [file dirname [info script]] held_route.py]
+set released {}
+while 1 {
+  foreach name [lsort [dict keys $touched]] {
+    set net [dict get $touched $name]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    $net clearGuides
+  }
+  write_db $scratch.odb
+  set channel [open $scratch.nets w]
+  puts $channel [join [lsort [dict keys $touched]] "\n"]
+  close $channel
+
+  incr attempts
+  file delete $scratch.routes $scratch.drc
+  puts "held routing, session $attempts: [dict size $touched] nets, log in $scratch.$attempts.log"
+  set status [catch {exec env IN=$scratch.odb TOUCHED=$scratch.nets OUT=$scratch.routes \
+                       FLOW=[file dirname [info script]] THREADS=[thread_count] \
+                       openroad -python -exit $python >$scratch.$attempts.log 2>@1} message]
+  file delete $scratch.odb
+  if {$status} {
+    if {[file exists $scratch.$attempts.log]} {
+      puts [exec tail -n 20 $scratch.$attempts.log]
+    }
+    error "the scratch routing session failed, see $scratch.$attempts.log: $message"
+  }
+  puts [exec grep {^held route: } $scratch.$attempts.log]
+  set channel [open $scratch.routes]
+  gets $channel line
+  close $channel
+  if {![regexp {^violations ([0-9]+)$} $line -> violations]} {
+    error "$scratch.routes starts with '$line', not a violation count"
+  }
+  if {$violations == 0} break
+
+  # Held nets named by the violations
+  set named {}
+  set channel [open $scratch.drc]
+  while {[gets $channel line] >= 0} {
+    foreach {-> name} [regexp -all -inline {net:(\S+)} $line] {
+      if {![dict exists $touched $name]} {
+        dict set named $name 1
+      }
+    }
+  }
+  close $channel
+  set clocks_named [lmap name [dict keys $named] {expr {[dict exists $clock_nets $name] ? $name : [continue]}}]
+  puts "session $attempts: $violations violations, held nets named: [lsort [dict keys $named]]"
+  if {[llength $clocks_named]} {
+    error "the violations left in $scratch.drc name clock nets, which stay held: $clocks_named"
+  }
+  if {[dict size $named] == 0 || $attempts >= 3} {
+    error "detailed route left $violations violations after $attempts sessions, see $scratch.drc"
+  }
+  foreach name [dict keys $named] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "violation in $scratch.drc names $name, which is not in the database"
+    }
+    dict set touched $name $net
+    dict unset held_wires $name
+    lappend released $name
+  }
+}
+puts "held nets routed again for violations: [llength $released] [lsort $released]"
+
+# New wires, encoded and read back
+set tech [$block getTech]
+set encoder [odb::dbWireEncoder]
+set routed 0
+set net NULL
+set channel [open $scratch.routes]
+while {[gets $channel line] >= 0} {
+  set fields [split $line " "]
+  set rest [lrange $fields 1 end]
+  switch -- [lindex $fields 0] {
+    violations {}
+    net {
+      set name [lindex $rest 0]
+      if {![dict exists $touched $name]} {
+        error "the scratch session routed $name, which is not a touched net"
+      }
+      set net [dict get $touched $name]
+      if {[$net getWire] ne "NULL"} {
+        error "$name is routed twice in $scratch.routes"
+      }
+      $encoder begin [odb::dbWire_create $net]
+    }
+    path {
+      lassign $rest layer type
+      set layer_object [$tech findLayer $layer]
+      if {$layer_object eq "NULL" || $type ne "ROUTED"} {
+        error "$name: path on '$layer' of type '$type' in $scratch.routes"
+      }
+      $encoder newPath $layer_object ROUTED
+    }
+    point {
+      if {[llength $rest] == 2} {
+        $encoder addPoint {*}$rest
+      } else {
+        # The four-argument form, since three integers would reach the
+        # encoder's property argument
+        $encoder addPoint {*}$rest 0
+      }
+    }
+    techvia {
+      set via [$tech findVia [lindex $rest 0]]
+      if {$via eq "NULL"} {
+        error "$name: technology via [lindex $rest 0] is not in the database"
+      }
+      $encoder addTechVia $via
+    }
+    via {
+      set via [$block findVia [lindex $rest 0]]
+      if {$via eq "NULL"} {
+        error "$name: via [lindex $rest 0] is not in the database"
+      }
+      $encoder addVia $via
+    }
+    rect {
+      $encoder addRect {*}$rest
+    }
+    raw {
+      $encoder end
+      if {[raw_wire [$net getWire]] ne $rest} {
+        error "$name: the wire read back differs from the scratch session's"
+      }
+      incr routed
+    }
+    end {
+      set net NULL
+    }
+    default {
+      error "unknown line in $scratch.routes: $line"
+    }
+  }
+}
+close $channel
+
+# Every touched net with two pins or more has its wire, and every other wire
+# is as it was.
+set unrouted {}
+dict for {name net} $touched {
+  if {[$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    lappend unrouted $name
+  }
+}
+set moved {}
+set moved_clocks {}
+dict for {name raw} $held_wires {
+  if {[raw_wire [[$block findNet $name] getWire]] ne $raw} {
+    lappend moved $name
+    if {[dict exists $clock_nets $name]} {
+      lappend moved_clocks $name
+    }
+  }
+}
+set clock_wires_moved [llength $moved_clocks]
+puts "held routing: $routed nets routed, $violations violations;\
+  [dict size $held_wires] other nets held, of them [dict size $clock_nets] clock nets,\
+  [llength $moved] moved, $clock_wires_moved clock nets moved"
+if {[llength $unrouted]} {
+  error "[llength $unrouted] touched nets have no wire: [lrange $unrouted 0 9]"
+}
+if {[llength $moved]} {
+  error "[llength $moved] held wires changed: [lrange $moved 0 9]"
+}

@@ -168,13 +168,10 @@ while {[gets $channel line] >= 0} {
       $encoder newPath $layer_object ROUTED
     }
     point {
-      if {[llength $rest] == 2} {
-        $encoder addPoint {*}$rest
-      } else {
-        # The four-argument form, since three integers would reach the
-        # encoder's property argument
-        $encoder addPoint {*}$rest 0
-      }
+      # Three integers reach addPoint(x, y, ext): the Tcl binding matches
+      # no integer to the property argument's uint32_t, so the forms with
+      # a property fail. The read-back below shows the extension landed.
+      $encoder addPoint {*}$rest
     }
     techvia {
       set via [$tech findVia [lindex $rest 0]]

@@ -169,7 +169,7 @@ views-eco:
 # Its routing rounds route only the changed nets, in a scratch session
 # where every other wire is held as a special wire, so that the frozen
 # tree's wires and their neighbours stay as the base left them.
-HELD_ROUND := flow/reroute_held.tcl flow/held_route.py
+HELD_ROUND := flow/reroute_held.tcl flow/held_route.py flow/held_check.tcl
 
 # The output stream moves to the north edge and both streams get their new
 # budgets, on the base's final routed database, which BASE_DB names.

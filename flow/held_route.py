@@ -10,9 +10,11 @@
 # whose special wires have the shapes of its wire, routes the nets of
 # TOUCHED alone, and writes their new wires to OUT, opcode by opcode. The
 # round's own session (flow/reroute_held.tcl) encodes them into its
-# database and checks that they read back the same.
+# database, checks that they read back the same, and checks them against
+# the held wires.
 #
-# OUT holds a line 'violations N', then for each routed net a line
+# OUT holds a line 'violations N', a line 'extent X1 Y1 X2 Y2' (the new
+# wires' extent with 1 um around it, in database units), then for each routed net a line
 # 'net NAME', its encoder calls ('path LAYER TYPE', 'point X Y',
 # 'point X Y EXT', 'techvia NAME', 'via NAME', 'rect DX1 DY1 DX2 DY2'), a
 # line 'raw' with its opcodes and operands, and 'end'. The session fails on
@@ -303,6 +305,28 @@ tcl(f"detailed_route -output_drc {report}.drc -droute_end_iter 12 -verbose 1")
 violations = int(tcl("drt::detailed_route_num_drvs"))
 print(f"held route: detailed route done, {violations} violations, {time.time() - start:.0f} s", flush=True)
 
+# Extent of the new wires, with 1 um around it, for the round's own check
+# of the new wires against the held ones. That check runs in the round's
+# session: here the router's checker keeps its own view of the held nets
+# as special wires, and found none of the 42 corner-spacing markers that a
+# fresh session found on the same wires (run eco-held-1).
+boxes = []
+for name in touched:
+    wire = block.findNet(name).getWire()
+    if wire is None:
+        continue
+    rects, vias = shapes_of(wire)
+    boxes.extend(rect[1:5] for rect in rects)
+    for via, x, y, _ in vias:
+        box = via.getBBox()
+        if box is not None:
+            boxes.append((x + box.xMin(), y + box.yMin(), x + box.xMax(), y + box.yMax()))
+if not boxes:
+    stop("the routed nets have no shapes")
+margin = block.getDbUnitsPerMicron()
+extent = (min(b[0] for b in boxes) - margin, min(b[1] for b in boxes) - margin,
+          max(b[2] for b in boxes) + margin, max(b[3] for b in boxes) + margin)
+
 
 def encoder_calls(wire):
     """The encoder calls that write this wire again, and its raw opcodes and
@@ -343,6 +367,7 @@ routed = 0
 unrouted = []
 with open(out, "w") as handle:
     handle.write(f"violations {violations}\n")
+    handle.write("extent " + " ".join(str(value) for value in extent) + "\n")
     for name in sorted(touched):
         net = block.findNet(name)
         wire = net.getWire()

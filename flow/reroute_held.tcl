@@ -60,16 +60,101 @@ foreach net [$block getNets] {
   dict set held_wires [$net getName] [raw_wire [$net getWire]]
 }
 
+# New wires of a scratch session, encoded into this database and read back
+proc encode_routes {file} {
+  global touched block
+  set tech [$block getTech]
+  set encoder [odb::dbWireEncoder]
+  set routed 0
+  set net NULL
+  set channel [open $file]
+  while {[gets $channel line] >= 0} {
+    set fields [split $line " "]
+    set rest [lrange $fields 1 end]
+    switch -- [lindex $fields 0] {
+      violations -
+      extent {}
+      net {
+        set name [lindex $rest 0]
+        if {![dict exists $touched $name]} {
+          error "the scratch session routed $name, which is not a touched net"
+        }
+        set net [dict get $touched $name]
+        if {[$net getWire] ne "NULL"} {
+          error "$name is routed twice in $file"
+        }
+        $encoder begin [odb::dbWire_create $net]
+      }
+      path {
+        lassign $rest layer type
+        set layer_object [$tech findLayer $layer]
+        if {$layer_object eq "NULL" || $type ne "ROUTED"} {
+          error "$name: path on '$layer' of type '$type' in $file"
+        }
+        $encoder newPath $layer_object ROUTED
+      }
+      point {
+        # Three integers reach addPoint(x, y, ext): the Tcl binding matches
+        # no integer to the property argument's uint32_t, so the forms with
+        # a property fail. The read-back below shows the extension landed.
+        $encoder addPoint {*}$rest
+      }
+      techvia {
+        set via [$tech findVia [lindex $rest 0]]
+        if {$via eq "NULL"} {
+          error "$name: technology via [lindex $rest 0] is not in the database"
+        }
+        $encoder addTechVia $via
+      }
+      via {
+        set via [$block findVia [lindex $rest 0]]
+        if {$via eq "NULL"} {
+          error "$name: via [lindex $rest 0] is not in the database"
+        }
+        $encoder addVia $via
+      }
+      rect {
+        $encoder addRect {*}$rest
+      }
+      raw {
+        $encoder end
+        if {[raw_wire [$net getWire]] ne $rest} {
+          error "$name: the wire read back differs from the scratch session's"
+        }
+        incr routed
+      }
+      end {
+        set net NULL
+      }
+      default {
+        error "unknown line in $file: $line"
+      }
+    }
+  }
+  close $channel
+  return $routed
+}
+
 # Scratch sessions
 # The touched nets lose their wires and guides, and the scratch session
 # gets the database and their names. A held wire can stand where a moved or
 # new cell's pin must be reached: in the trials on the release 1.1 base, one
 # M2 short between a port buffer's new net and a held signal wire stayed
-# through every pass. So after a session that leaves violations, every held
-# net that a violation names, unless it is a clock net, joins the touched
-# nets, and the round runs again, up to three sessions.
+# through every pass. And the router does not hold its new wires to the
+# corner spacing of the held nets' special wires: the first verification
+# build's sign-off found 43 corner-to-corner markers on M2 and M3 between
+# new and held wires, where the router had reported none, and the router's
+# checker in the scratch session, which keeps its view of the special
+# wires, found none either (run eco-held-1). So once a session's wires are
+# encoded here, the router's checker runs over their extent in a session of
+# its own (flow/held_check.tcl) on this database, where the held nets are
+# regular wires. After a session that leaves
+# violations, or whose wires the check finds too close to held ones, every
+# held net named, unless it is a clock net, joins the touched nets, and the
+# round runs again, up to four sessions.
 set scratch $reroute_report.held
 set python [file join [file dirname [info script]] held_route.py]
+set checker [file join [file dirname [info script]] held_check.tcl]
 set released {}
 while 1 {
   foreach name [lsort [dict keys $touched]] {
@@ -85,7 +170,7 @@ while 1 {
   close $channel
 
   incr attempts
-  file delete $scratch.routes $scratch.drc
+  file delete $scratch.routes $scratch.drc $scratch.check
   puts "held routing, session $attempts: [dict size $touched] nets, log in $scratch.$attempts.log"
   set status [catch {exec env IN=$scratch.odb TOUCHED=$scratch.nets OUT=$scratch.routes \
                        FLOW=[file dirname [info script]] THREADS=[thread_count] \
@@ -100,112 +185,80 @@ while 1 {
   puts [exec grep {^held route: } $scratch.$attempts.log]
   set channel [open $scratch.routes]
   gets $channel line
+  gets $channel extent_line
   close $channel
   if {![regexp {^violations ([0-9]+)$} $line -> violations]} {
     error "$scratch.routes starts with '$line', not a violation count"
   }
-  if {$violations == 0} break
+  if {![regexp {^extent (-?[0-9]+) (-?[0-9]+) (-?[0-9]+) (-?[0-9]+)$} $extent_line -> x1 y1 x2 y2]} {
+    error "$scratch.routes gives no extent but '$extent_line'"
+  }
 
-  # Held nets named by the violations
+  # Nets named by the router's violations, or else by the check of the
+  # encoded wires: every net of each marker that names a touched net
+  set markers {}
+  if {$violations == 0} {
+    set routed [encode_routes $scratch.routes]
+    write_db $scratch.odb
+    set status [catch {exec env IN=$scratch.odb BOX=[list $x1 $y1 $x2 $y2] OUT=$scratch.check \
+                         openroad -no_init -threads [thread_count] -exit $checker \
+                         >$scratch.$attempts.check.log 2>@1} message]
+    file delete $scratch.odb
+    if {$status} {
+      error "the check session failed, see $scratch.$attempts.check.log: $message"
+    }
+    set channel [open $scratch.check]
+    while {[gets $channel line] >= 0} {
+      if {[regexp {^violation type: (.*)$} $line -> kind]} continue
+      if {![regexp {^\s*srcs:} $line]} continue
+      set nets [lmap {-> name} [regexp -all -inline {net:(\S+)} $line] {set name}]
+      set new [llength [lmap name $nets {expr {[dict exists $touched $name] ? $name : [continue]}}]]
+      if {$new && $new < [llength $nets]} {
+        lappend markers [list $kind $nets]
+      }
+    }
+    close $channel
+    puts "session $attempts: check of $routed new wires over ($x1 $y1) ($x2 $y2):\
+      [llength $markers] markers between new and held wires"
+    if {[llength $markers] == 0} break
+    set source $scratch.check
+  } else {
+    set source $scratch.drc
+    set channel [open $scratch.drc]
+    while {[gets $channel line] >= 0} {
+      if {[regexp {^\s*srcs:} $line]} {
+        lappend markers [list route [lmap {-> name} [regexp -all -inline {net:(\S+)} $line] {set name}]]
+      }
+    }
+    close $channel
+  }
   set named {}
-  set channel [open $scratch.drc]
-  while {[gets $channel line] >= 0} {
-    foreach {-> name} [regexp -all -inline {net:(\S+)} $line] {
+  foreach marker $markers {
+    foreach name [lindex $marker 1] {
       if {![dict exists $touched $name]} {
         dict set named $name 1
       }
     }
   }
-  close $channel
   set clocks_named [lmap name [dict keys $named] {expr {[dict exists $clock_nets $name] ? $name : [continue]}}]
-  puts "session $attempts: $violations violations, held nets named: [lsort [dict keys $named]]"
+  puts "session $attempts: $violations violations, [llength $markers] markers, held nets named: [lsort [dict keys $named]]"
   if {[llength $clocks_named]} {
-    error "the violations left in $scratch.drc name clock nets, which stay held: $clocks_named"
+    error "the markers in $source name clock nets, which stay held: $clocks_named"
   }
-  if {[dict size $named] == 0 || $attempts >= 3} {
-    error "detailed route left $violations violations after $attempts sessions, see $scratch.drc"
+  if {[dict size $named] == 0 || $attempts >= 4} {
+    error "$violations violations and [llength $markers] markers left after $attempts sessions, see $source"
   }
   foreach name [dict keys $named] {
     set net [$block findNet $name]
     if {$net eq "NULL"} {
-      error "violation in $scratch.drc names $name, which is not in the database"
+      error "a marker in $source names $name, which is not in the database"
     }
     dict set touched $name $net
     dict unset held_wires $name
     lappend released $name
   }
 }
-puts "held nets routed again for violations: [llength $released] [lsort $released]"
-
-# New wires, encoded and read back
-set tech [$block getTech]
-set encoder [odb::dbWireEncoder]
-set routed 0
-set net NULL
-set channel [open $scratch.routes]
-while {[gets $channel line] >= 0} {
-  set fields [split $line " "]
-  set rest [lrange $fields 1 end]
-  switch -- [lindex $fields 0] {
-    violations {}
-    net {
-      set name [lindex $rest 0]
-      if {![dict exists $touched $name]} {
-        error "the scratch session routed $name, which is not a touched net"
-      }
-      set net [dict get $touched $name]
-      if {[$net getWire] ne "NULL"} {
-        error "$name is routed twice in $scratch.routes"
-      }
-      $encoder begin [odb::dbWire_create $net]
-    }
-    path {
-      lassign $rest layer type
-      set layer_object [$tech findLayer $layer]
-      if {$layer_object eq "NULL" || $type ne "ROUTED"} {
-        error "$name: path on '$layer' of type '$type' in $scratch.routes"
-      }
-      $encoder newPath $layer_object ROUTED
-    }
-    point {
-      # Three integers reach addPoint(x, y, ext): the Tcl binding matches
-      # no integer to the property argument's uint32_t, so the forms with
-      # a property fail. The read-back below shows the extension landed.
-      $encoder addPoint {*}$rest
-    }
-    techvia {
-      set via [$tech findVia [lindex $rest 0]]
-      if {$via eq "NULL"} {
-        error "$name: technology via [lindex $rest 0] is not in the database"
-      }
-      $encoder addTechVia $via
-    }
-    via {
-      set via [$block findVia [lindex $rest 0]]
-      if {$via eq "NULL"} {
-        error "$name: via [lindex $rest 0] is not in the database"
-      }
-      $encoder addVia $via
-    }
-    rect {
-      $encoder addRect {*}$rest
-    }
-    raw {
-      $encoder end
-      if {[raw_wire [$net getWire]] ne $rest} {
-        error "$name: the wire read back differs from the scratch session's"
-      }
-      incr routed
-    }
-    end {
-      set net NULL
-    }
-    default {
-      error "unknown line in $scratch.routes: $line"
-    }
-  }
-}
-close $channel
+puts "held nets routed again: [llength $released] [lsort $released]"
 
 # Every touched net with two pins or more has its wire, and every other wire
 # is as it was.

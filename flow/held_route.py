@@ -1,6 +1,6 @@
 # Scratch routing session of a routing round with every unchanged wire held
-# Usage: IN=<odb> TOUCHED=<net list> OUT=<routes> FLOW=<flow folder> THREADS=<n> \
-#          openroad -python -exit flow/held_route.py
+# Usage: IN=<odb> TOUCHED=<net list> [KEEPOUTS=<file>] OUT=<routes> FLOW=<flow folder> \
+#          THREADS=<n> openroad -python -exit flow/held_route.py
 #
 # The detailed router routes again every regular net that has guides and
 # moves the wires of nets that it did not need to touch; a wire of type
@@ -275,6 +275,28 @@ if mismatched:
     stop(f"{len(mismatched)} shapes of held wires differ from odb's")
 print(f"held route: {held} nets held as {shapes} special shapes; {len(touched)} nets to route;"
       f" {time.time() - start:.0f} s", flush=True)
+
+# Keep-outs beside clock wires
+# Each line of KEEPOUTS (if set) is a layer and a box in database units that
+# a checker's marker between a new wire and a held clock wire gave in an
+# earlier session of the round: the router does not see corner spacing to
+# special wires, and a clock net cannot be routed again, so the place is
+# blocked for the new wires instead.
+keepouts = 0
+if os.environ.get("KEEPOUTS"):
+    with open(os.environ["KEEPOUTS"]) as handle:
+        for line in handle:
+            fields = line.split()
+            if not fields:
+                continue
+            if len(fields) != 5 or not all(f.lstrip("-").isdigit() for f in fields[1:]):
+                stop(f"keep-out line '{line.strip()}' is not a layer and four coordinates")
+            layer = db_tech.findLayer(fields[0])
+            if layer is None:
+                stop(f"keep-out layer {fields[0]} is not in the technology")
+            odb.dbObstruction.create(block, layer, *(int(f) for f in fields[1:]))
+            keepouts += 1
+print(f"held route: {keepouts} keep-outs beside clock wires", flush=True)
 
 # Routing
 # The database keeps the access points of the base's pin access. Once the

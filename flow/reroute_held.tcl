@@ -135,6 +135,27 @@ proc encode_routes {file} {
   return $routed
 }
 
+# Markers of the router's report or its checker's: {kind nets box}, where
+# box is {layer x1 y1 x2 y2} in database units
+proc read_markers {file} {
+  global dbu
+  set markers {}
+  set channel [open $file]
+  while {[gets $channel line] >= 0} {
+    if {[regexp {^violation type: (.*)$} $line -> kind]} {
+      lappend markers [list $kind {} {}]
+    } elseif {[regexp {^\s*srcs:} $line] && [llength $markers]} {
+      # The reports escape the brackets of bus bits.
+      lset markers end 1 [lmap {-> name} [regexp -all -inline {net:(\S+)} $line] {string map {\\ {}} $name}]
+    } elseif {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $line -> \
+                 bx1 by1 bx2 by2 layer] && [llength $markers]} {
+      lset markers end 2 [list $layer {*}[lmap v [list $bx1 $by1 $bx2 $by2] {expr {round($v * $dbu)}}]]
+    }
+  }
+  close $channel
+  return $markers
+}
+
 # Scratch sessions
 # The touched nets lose their wires and guides, and the scratch session
 # gets the database and their names. A held wire can stand where a moved or
@@ -150,12 +171,16 @@ proc encode_routes {file} {
 # its own (flow/held_check.tcl) on this database, where the held nets are
 # regular wires. After a session that leaves
 # violations, or whose wires the check finds too close to held ones, every
-# held net named, unless it is a clock net, joins the touched nets, and the
-# round runs again, up to four sessions.
+# held signal net named joins the touched nets, and the round runs again,
+# up to four sessions. A clock net stays held; the marker's place beside it
+# is kept free of new wires in the next sessions instead: in the second
+# verification build, 5 of the 44 markers were corner-spacing markers on M3
+# between new wires and the wires of clock gate outputs.
 set scratch $reroute_report.held
 set python [file join [file dirname [info script]] held_route.py]
 set checker [file join [file dirname [info script]] held_check.tcl]
 set released {}
+set keepouts {}
 while 1 {
   foreach name [lsort [dict keys $touched]] {
     set net [dict get $touched $name]
@@ -168,11 +193,16 @@ while 1 {
   set channel [open $scratch.nets w]
   puts $channel [join [lsort [dict keys $touched]] "\n"]
   close $channel
+  set channel [open $scratch.keepouts w]
+  foreach keepout $keepouts {
+    puts $channel $keepout
+  }
+  close $channel
 
   incr attempts
   file delete $scratch.routes $scratch.drc $scratch.check
   puts "held routing, session $attempts: [dict size $touched] nets, log in $scratch.$attempts.log"
-  set status [catch {exec env IN=$scratch.odb TOUCHED=$scratch.nets OUT=$scratch.routes \
+  set status [catch {exec env IN=$scratch.odb TOUCHED=$scratch.nets KEEPOUTS=$scratch.keepouts OUT=$scratch.routes \
                        FLOW=[file dirname [info script]] THREADS=[thread_count] \
                        openroad -python -exit $python >$scratch.$attempts.log 2>@1} message]
   file delete $scratch.odb
@@ -207,45 +237,48 @@ while 1 {
     if {$status} {
       error "the check session failed, see $scratch.$attempts.check.log: $message"
     }
-    set channel [open $scratch.check]
-    while {[gets $channel line] >= 0} {
-      if {[regexp {^violation type: (.*)$} $line -> kind]} continue
-      if {![regexp {^\s*srcs:} $line]} continue
-      set nets [lmap {-> name} [regexp -all -inline {net:(\S+)} $line] {set name}]
-      set new [llength [lmap name $nets {expr {[dict exists $touched $name] ? $name : [continue]}}]]
-      if {$new && $new < [llength $nets]} {
-        lappend markers [list $kind $nets]
-      }
-    }
-    close $channel
+    set source $scratch.check
+    set all [read_markers $scratch.check]
+    set markers [lmap marker $all {
+      set new [llength [lmap name [lindex $marker 1] {expr {[dict exists $touched $name] ? $name : [continue]}}]]
+      expr {$new && $new < [llength [lindex $marker 1]] ? $marker : [continue]}
+    }]
     puts "session $attempts: check of $routed new wires over ($x1 $y1) ($x2 $y2):\
       [llength $markers] markers between new and held wires"
     if {[llength $markers] == 0} break
-    set source $scratch.check
   } else {
     set source $scratch.drc
-    set channel [open $scratch.drc]
-    while {[gets $channel line] >= 0} {
-      if {[regexp {^\s*srcs:} $line]} {
-        lappend markers [list route [lmap {-> name} [regexp -all -inline {net:(\S+)} $line] {set name}]]
-      }
-    }
-    close $channel
+    set markers [read_markers $scratch.drc]
   }
+
+  # A held signal net that a marker names is routed again. A clock net
+  # stays held: the marker's box, 10 nm wider on every side, is kept free
+  # of new wires in the next sessions.
   set named {}
+  set new_keepouts 0
   foreach marker $markers {
-    foreach name [lindex $marker 1] {
-      if {![dict exists $touched $name]} {
+    lassign $marker kind nets box
+    set clocks 0
+    foreach name $nets {
+      if {[dict exists $clock_nets $name]} {
+        incr clocks
+      } elseif {![dict exists $touched $name]} {
         dict set named $name 1
       }
     }
+    if {$clocks} {
+      if {[llength $box] != 5} {
+        error "a marker in $source names a clock net but has no box: $marker"
+      }
+      lassign $box layer bx1 by1 bx2 by2
+      set wider [expr {round(0.010 * $dbu)}]
+      lappend keepouts [list $layer [expr {$bx1 - $wider}] [expr {$by1 - $wider}] [expr {$bx2 + $wider}] [expr {$by2 + $wider}]]
+      incr new_keepouts
+    }
   }
-  set clocks_named [lmap name [dict keys $named] {expr {[dict exists $clock_nets $name] ? $name : [continue]}}]
-  puts "session $attempts: $violations violations, [llength $markers] markers, held nets named: [lsort [dict keys $named]]"
-  if {[llength $clocks_named]} {
-    error "the markers in $source name clock nets, which stay held: $clocks_named"
-  }
-  if {[dict size $named] == 0 || $attempts >= 4} {
+  puts "session $attempts: $violations violations, [llength $markers] markers, held nets named:\
+    [lsort [dict keys $named]], keep-outs beside clock wires added: $new_keepouts"
+  if {[dict size $named] + $new_keepouts == 0 || $attempts >= 4} {
     error "$violations violations and [llength $markers] markers left after $attempts sessions, see $source"
   }
   foreach name [dict keys $named] {

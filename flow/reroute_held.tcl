@@ -145,8 +145,8 @@ proc read_markers {file} {
     if {[regexp {^violation type: (.*)$} $line -> kind]} {
       lappend markers [list $kind {} {}]
     } elseif {[regexp {^\s*srcs:} $line] && [llength $markers]} {
-      # The reports escape the brackets of bus bits.
-      lset markers end 1 [lmap {-> name} [regexp -all -inline {net:(\S+)} $line] {string map {\\ {}} $name}]
+      # Names as the database holds them, bus-bit brackets escaped
+      lset markers end 1 [lmap {-> name} [regexp -all -inline {net:(\S+)} $line] {set name}]
     } elseif {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $line -> \
                  bx1 by1 bx2 by2 layer] && [llength $markers]} {
       lset markers end 2 [list $layer {*}[lmap v [list $bx1 $by1 $bx2 $by2] {expr {round($v * $dbu)}}]]

@@ -61,8 +61,8 @@ foreach net [$block getNets] {
 }
 
 # New wires of a scratch session, encoded into this database and read back
-proc encode_routes {file} {
-  global touched block
+proc encode_routes {file session_nets} {
+  global block
   set tech [$block getTech]
   set encoder [odb::dbWireEncoder]
   set routed 0
@@ -76,10 +76,10 @@ proc encode_routes {file} {
       extent {}
       net {
         set name [lindex $rest 0]
-        if {![dict exists $touched $name]} {
-          error "the scratch session routed $name, which is not a touched net"
+        if {![dict exists $session_nets $name]} {
+          error "the scratch session routed $name, which is not one of its nets"
         }
-        set net [dict get $touched $name]
+        set net [dict get $session_nets $name]
         if {[$net getWire] ne "NULL"} {
           error "$name is routed twice in $file"
         }
@@ -169,11 +169,14 @@ proc read_markers {file} {
 # wires, found none either (run eco-held-1). So once a session's wires are
 # encoded here, the router's checker runs over their extent in a session of
 # its own (flow/held_check.tcl) on this database, where the held nets are
-# regular wires. After a session that leaves
-# violations, or whose wires the check finds too close to held ones, every
-# held signal net named joins the touched nets, and the round runs again,
-# up to four sessions. A clock net stays held; the marker's place beside it
-# is kept free of new wires in the next sessions instead: in the second
+# regular wires. When the route leaves violations, or the check finds
+# markers between this session's wires and others, the next session routes
+# only the nets that the markers name, on both sides, with every other wire
+# held, the earlier sessions' new wires included; a session that routed
+# everything again would meet the router's blind spot anew each time (44
+# and then 29 markers in the third verification build). Up to six
+# sessions. A clock net stays held; the marker's place beside it is kept
+# free of new wires in the next sessions instead: in the second
 # verification build, 5 of the 44 markers were corner-spacing markers on M3
 # between new wires and the wires of clock gate outputs.
 set scratch $reroute_report.held
@@ -181,9 +184,10 @@ set python [file join [file dirname [info script]] held_route.py]
 set checker [file join [file dirname [info script]] held_check.tcl]
 set released {}
 set keepouts {}
+set to_route $touched
 while 1 {
-  foreach name [lsort [dict keys $touched]] {
-    set net [dict get $touched $name]
+  foreach name [lsort [dict keys $to_route]] {
+    set net [dict get $to_route $name]
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
@@ -191,7 +195,7 @@ while 1 {
   }
   write_db $scratch.odb
   set channel [open $scratch.nets w]
-  puts $channel [join [lsort [dict keys $touched]] "\n"]
+  puts $channel [join [lsort [dict keys $to_route]] "\n"]
   close $channel
   set channel [open $scratch.keepouts w]
   foreach keepout $keepouts {
@@ -201,7 +205,7 @@ while 1 {
 
   incr attempts
   file delete $scratch.routes $scratch.drc $scratch.check
-  puts "held routing, session $attempts: [dict size $touched] nets, log in $scratch.$attempts.log"
+  puts "held routing, session $attempts: [dict size $to_route] nets, log in $scratch.$attempts.log"
   set status [catch {exec env IN=$scratch.odb TOUCHED=$scratch.nets KEEPOUTS=$scratch.keepouts OUT=$scratch.routes \
                        FLOW=[file dirname [info script]] THREADS=[thread_count] \
                        openroad -python -exit $python >$scratch.$attempts.log 2>@1} message]
@@ -224,11 +228,10 @@ while 1 {
     error "$scratch.routes gives no extent but '$extent_line'"
   }
 
-  # Nets named by the router's violations, or else by the check of the
-  # encoded wires: every net of each marker that names a touched net
-  set markers {}
+  # Markers of the router's violations, or else of the check of the encoded
+  # wires: those that name a net of this session and a net outside it
   if {$violations == 0} {
-    set routed [encode_routes $scratch.routes]
+    encode_routes $scratch.routes $to_route
     write_db $scratch.odb
     set status [catch {exec env IN=$scratch.odb BOX=[list $x1 $y1 $x2 $y2] OUT=$scratch.check \
                          openroad -no_init -threads [thread_count] -exit $checker \
@@ -238,32 +241,41 @@ while 1 {
       error "the check session failed, see $scratch.$attempts.check.log: $message"
     }
     set source $scratch.check
-    set all [read_markers $scratch.check]
-    set markers [lmap marker $all {
-      set new [llength [lmap name [lindex $marker 1] {expr {[dict exists $touched $name] ? $name : [continue]}}]]
+    set markers [lmap marker [read_markers $scratch.check] {
+      set new [llength [lmap name [lindex $marker 1] {expr {[dict exists $to_route $name] ? $name : [continue]}}]]
       expr {$new && $new < [llength [lindex $marker 1]] ? $marker : [continue]}
     }]
-    puts "session $attempts: check of $routed new wires over ($x1 $y1) ($x2 $y2):\
+    puts "session $attempts: check of [dict size $to_route] new wires over ($x1 $y1) ($x2 $y2):\
       [llength $markers] markers between new and held wires"
     if {[llength $markers] == 0} break
+    set next {}
   } else {
     set source $scratch.drc
     set markers [read_markers $scratch.drc]
+    set next $to_route
   }
 
-  # A held signal net that a marker names is routed again. A clock net
-  # stays held: the marker's box, 10 nm wider on every side, is kept free
-  # of new wires in the next sessions.
-  set named {}
+  # The next session routes every net that a marker names, the held ones
+  # among them, except clock nets: a clock net stays held, and the marker's
+  # box, 10 nm wider on every side, is kept free of new wires from then on.
+  # After a route with violations it routes this session's nets again too.
+  set held_named {}
   set new_keepouts 0
   foreach marker $markers {
     lassign $marker kind nets box
     set clocks 0
     foreach name $nets {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        error "a marker in $source names $name, which is not in the database"
+      }
       if {[dict exists $clock_nets $name]} {
         incr clocks
-      } elseif {![dict exists $touched $name]} {
-        dict set named $name 1
+        continue
+      }
+      dict set next $name $net
+      if {![dict exists $touched $name]} {
+        dict set held_named $name $net
       }
     }
     if {$clocks} {
@@ -276,27 +288,29 @@ while 1 {
       incr new_keepouts
     }
   }
-  puts "session $attempts: $violations violations, [llength $markers] markers, held nets named:\
-    [lsort [dict keys $named]], keep-outs beside clock wires added: $new_keepouts"
-  if {[dict size $named] + $new_keepouts == 0 || $attempts >= 4} {
+  puts "session $attempts: $violations violations, [llength $markers] markers; next session:\
+    [dict size $next] nets, of them held until now: [lsort [dict keys $held_named]];\
+    keep-outs beside clock wires added: $new_keepouts"
+  if {[dict size $next] == 0 || $attempts >= 6} {
     error "$violations violations and [llength $markers] markers left after $attempts sessions, see $source"
   }
-  foreach name [dict keys $named] {
-    set net [$block findNet $name]
-    if {$net eq "NULL"} {
-      error "a marker in $source names $name, which is not in the database"
-    }
+  dict for {name net} $held_named {
     dict set touched $name $net
     dict unset held_wires $name
     lappend released $name
   }
+  set to_route $next
 }
 puts "held nets routed again: [llength $released] [lsort $released]"
 
 # Every touched net with two pins or more has its wire, and every other wire
 # is as it was.
 set unrouted {}
+set routed 0
 dict for {name net} $touched {
+  if {[$net getWire] ne "NULL"} {
+    incr routed
+  }
   if {[$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
     lappend unrouted $name
   }

@@ -13,8 +13,8 @@
 # database, checks that they read back the same, and checks them against
 # the held wires.
 #
-# OUT holds a line 'violations N', a line 'extent X1 Y1 X2 Y2' (the new
-# wires' extent with 1 um around it, in database units), then for each routed net a line
+# OUT holds a line 'violations N', lines 'box X1 Y1 X2 Y2' (strips around
+# the new wires, in database units, for the round's check), then for each routed net a line
 # 'net NAME', its encoder calls ('path LAYER TYPE', 'point X Y',
 # 'point X Y EXT', 'techvia NAME', 'via NAME', 'rect DX1 DY1 DX2 DY2'), a
 # line 'raw' with its opcodes and operands, and 'end'. The session fails on
@@ -327,27 +327,49 @@ tcl(f"detailed_route -output_drc {report}.drc -droute_end_iter 12 -verbose 1")
 violations = int(tcl("drt::detailed_route_num_drvs"))
 print(f"held route: detailed route done, {violations} violations, {time.time() - start:.0f} s", flush=True)
 
-# Extent of the new wires, with 1 um around it, for the round's own check
-# of the new wires against the held ones. That check runs in the round's
-# session: here the router's checker keeps its own view of the held nets
-# as special wires, and found none of the 42 corner-spacing markers that a
-# fresh session found on the same wires (run eco-held-1).
-boxes = []
+# Boxes around the new wires for the round's own check of the new wires
+# against the held ones. That check runs in the round's session: here the
+# router's checker keeps its own view of the held nets as special wires,
+# and found none of the 42 corner-spacing markers that a fresh session
+# found on the same wires (run eco-held-1). One box over all new wires
+# can span most of the die, and the checker then took 28 GB and was
+# stopped by the kernel, so the boxes are strips of 20 um tiles that the
+# new shapes, with 1 um around them, reach, one strip a run of tiles in a
+# row, each reaching 1 um into the rows beside it.
+um = block.getDbUnitsPerMicron()
+tile = 20 * um
+die = block.getDieArea()
+marked = set()
 for name in touched:
     wire = block.findNet(name).getWire()
     if wire is None:
         continue
     rects, vias = shapes_of(wire)
-    boxes.extend(rect[1:5] for rect in rects)
+    shapes = [rect[1:5] for rect in rects]
     for via, x, y, _ in vias:
         box = via.getBBox()
         if box is not None:
-            boxes.append((x + box.xMin(), y + box.yMin(), x + box.xMax(), y + box.yMax()))
-if not boxes:
+            shapes.append((x + box.xMin(), y + box.yMin(), x + box.xMax(), y + box.yMax()))
+    for x1, y1, x2, y2 in shapes:
+        for col in range((x1 - um - die.xMin()) // tile, (x2 + um - die.xMin()) // tile + 1):
+            for row in range((y1 - um - die.yMin()) // tile, (y2 + um - die.yMin()) // tile + 1):
+                marked.add((row, col))
+if not marked:
     stop("the routed nets have no shapes")
-margin = block.getDbUnitsPerMicron()
-extent = (min(b[0] for b in boxes) - margin, min(b[1] for b in boxes) - margin,
-          max(b[2] for b in boxes) + margin, max(b[3] for b in boxes) + margin)
+strips = []
+for row in sorted({row for row, _ in marked}):
+    cols = sorted(col for r, col in marked if r == row)
+    start_col = previous = cols[0]
+    for col in cols[1:] + [None]:
+        if col is not None and col == previous + 1:
+            previous = col
+            continue
+        strips.append((max(die.xMin(), die.xMin() + start_col * tile),
+                       max(die.yMin(), die.yMin() + row * tile - um),
+                       min(die.xMax(), die.xMin() + (previous + 1) * tile),
+                       min(die.yMax(), die.yMin() + (row + 1) * tile + um)))
+        if col is not None:
+            start_col = previous = col
 
 
 def encoder_calls(wire):
@@ -389,7 +411,8 @@ routed = 0
 unrouted = []
 with open(out, "w") as handle:
     handle.write(f"violations {violations}\n")
-    handle.write("extent " + " ".join(str(value) for value in extent) + "\n")
+    for strip in strips:
+        handle.write("box " + " ".join(str(value) for value in strip) + "\n")
     for name in sorted(touched):
         net = block.findNet(name)
         wire = net.getWire()

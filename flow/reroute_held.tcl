@@ -73,7 +73,7 @@ proc encode_routes {file session_nets} {
     set rest [lrange $fields 1 end]
     switch -- [lindex $fields 0] {
       violations -
-      extent {}
+      box {}
       net {
         set name [lindex $rest 0]
         if {![dict exists $session_nets $name]} {
@@ -167,7 +167,7 @@ proc read_markers {file} {
 # new and held wires, where the router had reported none, and the router's
 # checker in the scratch session, which keeps its view of the special
 # wires, found none either (run eco-held-1). So once a session's wires are
-# encoded here, the router's checker runs over their extent in a session of
+# encoded here, the router's checker runs around them in a session of
 # its own (flow/held_check.tcl) on this database, where the held nets are
 # regular wires. When the route leaves violations, or the check finds
 # markers between this session's wires and others, the next session routes
@@ -219,13 +219,16 @@ while 1 {
   puts [exec grep {^held route: } $scratch.$attempts.log]
   set channel [open $scratch.routes]
   gets $channel line
-  gets $channel extent_line
+  set boxes {}
+  while {[gets $channel box_line] >= 0 && [regexp {^box (-?[0-9]+) (-?[0-9]+) (-?[0-9]+) (-?[0-9]+)$} $box_line -> x1 y1 x2 y2]} {
+    lappend boxes [list $x1 $y1 $x2 $y2]
+  }
   close $channel
   if {![regexp {^violations ([0-9]+)$} $line -> violations]} {
     error "$scratch.routes starts with '$line', not a violation count"
   }
-  if {![regexp {^extent (-?[0-9]+) (-?[0-9]+) (-?[0-9]+) (-?[0-9]+)$} $extent_line -> x1 y1 x2 y2]} {
-    error "$scratch.routes gives no extent but '$extent_line'"
+  if {[llength $boxes] == 0} {
+    error "$scratch.routes gives no box to check"
   }
 
   # Markers of the router's violations, or else of the check of the encoded
@@ -233,7 +236,7 @@ while 1 {
   if {$violations == 0} {
     encode_routes $scratch.routes $to_route
     write_db $scratch.odb
-    set status [catch {exec env IN=$scratch.odb BOX=[list $x1 $y1 $x2 $y2] OUT=$scratch.check \
+    set status [catch {exec env IN=$scratch.odb BOXES=$boxes OUT=$scratch.check \
                          openroad -no_init -threads [thread_count] -exit $checker \
                          >$scratch.$attempts.check.log 2>@1} message]
     file delete $scratch.odb
@@ -245,7 +248,7 @@ while 1 {
       set new [llength [lmap name [lindex $marker 1] {expr {[dict exists $to_route $name] ? $name : [continue]}}]]
       expr {$new && $new < [llength [lindex $marker 1]] ? $marker : [continue]}
     }]
-    puts "session $attempts: check of [dict size $to_route] new wires over ($x1 $y1) ($x2 $y2):\
+    puts "session $attempts: check of [dict size $to_route] new wires in [llength $boxes] strips:\
       [llength $markers] markers between new and held wires"
     if {[llength $markers] == 0} break
     set next {}

@@ -166,9 +166,14 @@ views-eco:
 	@$(call hand_off,$(ECO_DB),$(ECO_GDS),constraints/eco_func.sdc,constraints/eco_shift.sdc,eco)
 
 # I/O ECO revision
-# Its routing rounds route only the changed nets, in a scratch session
-# where every other wire is held as a special wire, so that the frozen
-# tree's wires and their neighbours stay as the base left them.
+# Its routing rounds route every signal wire again around the kept clock
+# wires (ECO_ROUTE_ROUND=full), as in release 1.1. With
+# ECO_ROUTE_ROUND=held they route only the changed nets, in a scratch
+# session where every other wire is held as a special wire, so that the
+# frozen tree's wires and their neighbours stay as the base left them; that
+# round does not yet end without corner-spacing markers between its new
+# wires and the held ones (run eco-held-1), so it is not the default.
+ECO_ROUTE_ROUND ?= full
 HELD_ROUND := flow/reroute_held.tcl flow/held_route.py flow/held_check.tcl
 
 # The output stream moves to the north edge and both streams get their new
@@ -182,14 +187,14 @@ ECO_STAGE := flow/stage.sh $(ECO_BUILD)
 
 io_eco_pins: route_repair
 	@IN=$(BASE_DB) OUT=$(ECO_BUILD)/io_eco_pins.odb SDC=$(ECO_SDC) $(ECO_STAGE) io_eco_pins \
-	  "$(BASE_DB) flow/io_eco.tcl $(HELD_ROUND) flow/clock_nets.tcl flow/routing.tcl flow/open.tcl flow/settings.tcl $(ECO_SDC) constraints/func.sdc" \
-	  $(OPENROAD) flow/io_eco.tcl
+	  "$(BASE_DB) flow/io_eco.tcl flow/reroute.tcl $(HELD_ROUND) flow/clock_nets.tcl flow/routing.tcl flow/open.tcl flow/settings.tcl $(ECO_SDC) constraints/func.sdc" \
+	  env ROUTE_ROUND=$(ECO_ROUTE_ROUND) $(OPENROAD) flow/io_eco.tcl
 
 # Hold repair of the ECO's routed database, as in the base's route_repair,
-# but with routing rounds that route only the changed nets
+# with the ECO's routing round
 io_eco: io_eco_pins
 	@$(ECO_STAGE) io_eco "$(ECO_BUILD)/io_eco_pins.odb $(ROUTE_REPAIR) $(HELD_ROUND) constraints/eco_func.sdc constraints/eco_shift.sdc constraints/func.sdc constraints/shift.sdc" \
-	  env ROUTE_ROUND=held flow/route_repair.sh $(ECO_BUILD)/io_eco_pins.odb $(ECO_BUILD)/io_eco.odb constraints/eco_func.sdc constraints/eco_shift.sdc
+	  env ROUTE_ROUND=$(ECO_ROUTE_ROUND) flow/route_repair.sh $(ECO_BUILD)/io_eco_pins.odb $(ECO_BUILD)/io_eco.odb constraints/eco_func.sdc constraints/eco_shift.sdc
 
 io_eco_gds: io_eco
 	@PRODUCT=$(ECO_BUILD)/io_eco.gds $(ECO_STAGE) io_eco_gds "$(ECO_BUILD)/io_eco.def flow/gds.sh" \

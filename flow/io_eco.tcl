@@ -255,8 +255,19 @@ report_checks -path_delay max -to $stream_outputs -group_path_count 5 -format fu
 report_checks -path_delay max -from $stream_inputs -group_path_count 5 \
   -format full_clock_expanded -fields {slew cap input_pins fanout} -digits 1 >> $base.paths
 
-# Routing round: the changed nets alone, every other wire held
-source [file join [file dirname [info script]] reroute_held.tcl]
+# Routing round: every signal wire routed again around the kept clock wires
+# (flow/reroute.tcl), or with ROUTE_ROUND=held only the changed nets with
+# every other wire held (flow/reroute_held.tcl, run eco-held-1), which does
+# not yet end without markers between new and held wires
+set round_mode [expr {[info exists ::env(ROUTE_ROUND)] ? $::env(ROUTE_ROUND) : "full"}]
+if {$round_mode ni {full held}} {
+  error "ROUTE_ROUND must be full or held, not '$round_mode'"
+}
+if {$round_mode eq "held"} {
+  source [file join [file dirname [info script]] reroute_held.tcl]
+} else {
+  source [file join [file dirname [info script]] reroute.tcl]
+}
 set report [open $base.rpt a]
 puts $report "routing round: [dict size $touched] nets changed, $attempts detailed routes, $violations violations,\
   [dict size $clock_nets] clock nets kept, $clock_wires_moved of them moved"

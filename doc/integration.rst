@@ -226,8 +226,11 @@ net's wires through the ECO's routing rounds: the rows marked 1.1 ECO
 (run release-1.1) are within 2 ps of the base's in every minimum and mean
 and at TT, but the latest register is 2.5 ps later at SS and 4.9 ps
 earlier at FF, where the ECO's new signal wires run beside the kept clock
-wires; ``make check-eco`` allows 2 ps, so this is listed as open. For
-timing at the top, the ECO revision should use its own rows.
+wires; ``make check-eco`` allows 2 ps, so this is listed as open. A
+routing round that holds every unchanged wire (run eco-held-1, not the
+flow's default) kept the latest register within 1.1 ps at SS but did not
+yet sign off. For timing at the top, the ECO revision should use its own
+rows.
 
 AXI4-Lite clock
 ~~~~~~~~~~~~~~~

@@ -337,3 +337,15 @@ buffers are those in the database at the stage reached.
      - 1,434 (ECO 1,482)
      - 7,377 (ECO 7,388)
      - release-1.1.rst
+   * - eco-held-1
+     - 8c7d0d6 to d1ee602
+     - the I/O ECO routed with only its changed nets, every other wire held as special wires, on release 1.1's base database: first form (89bea82) check-eco passes with the clock comparison (latest register 1.1 ps later at SS) but sign-off fails on 43 router and 13 deck corner-spacing markers between new and held wires; later forms with a check and further sessions did not converge; held round kept as ECO_ROUTE_ROUND=held, not the default; a rebuild of the base at ed9e05b reproduced release 1.1's base
+     - +103.7
+     - 0
+     - +1.2
+     - not run
+     - 43 and 13
+     - 44,983
+     - 1,434
+     - 7,384
+     - eco-held-1.rst

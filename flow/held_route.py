@@ -228,6 +228,63 @@ def shapes_of(wire):
     return rects, vias
 
 
+# Caps at the held VIA23 pads' open ends on M3
+# The router does not hold new shapes to the corner spacing of special
+# wires. On M3 the technology asks 20 nm between convex corners, measured
+# on the larger axis (LEF58_CORNERSPACING CONVEXCORNER SPACING 0.02), and
+# every marker read in run eco-held-1 was a new minimum-area patch on a
+# VIA34 pad ending 3 nm short of a held VIA23 pad on the next track, 18 nm
+# away. So each open end of a held VIA23 pad on M3, along the layer's
+# direction, gets a cap 20 nm long beyond it and 2 nm wider than the pad
+# on each side, which the router's spacing check keeps new shapes off.
+# Caps at every held line end on M2 and M3, or on M3 alone, closed so many
+# tracks that the route no longer converged (run eco-held-1).
+CAP_LAYERS = {"M3"}
+CAP_LENGTH = 20 * block.getDbUnitsPerMicron() // 1000
+CAP_SIDE = 2 * block.getDbUnitsPerMicron() // 1000
+
+
+def line_end_caps(rects, vias):
+    """Cap rectangles (layer, x1, y1, x2, y2) at the open ends of a wire's
+    VIA23 pads on CAP_LAYERS: the ends along a pad's longer side, or along
+    the layer's direction for a square, where no other shape of the wire on
+    that layer reaches 1 unit beyond the end."""
+    by_layer = {}
+    pads = set()
+    for layer, x1, y1, x2, y2, _ in rects:
+        by_layer.setdefault(layer.getName(), []).append((layer, x1, y1, x2, y2))
+    for via, x, y, _ in vias:
+        if via.getName().startswith("VIA23"):
+            for box in via.getBoxes():
+                if box.getTechLayer() is not None and box.getTechLayer().getName() == "M3":
+                    pads.add((x + box.xMin(), y + box.yMin(), x + box.xMax(), y + box.yMax()))
+        for box in via.getBoxes():
+            layer = box.getTechLayer()
+            if layer is not None:
+                by_layer.setdefault(layer.getName(), []).append(
+                    (layer, x + box.xMin(), y + box.yMin(), x + box.xMax(), y + box.yMax()))
+    found = []
+    for name in CAP_LAYERS & set(by_layer):
+        shapes = by_layer[name]
+        for layer, x1, y1, x2, y2 in shapes:
+            if (x1, y1, x2, y2) not in pads:
+                continue
+            if y2 - y1 != x2 - x1:
+                vertical = y2 - y1 > x2 - x1
+            else:
+                vertical = layer.getDirection() == "VERTICAL"
+            if vertical:
+                ends = [((x1 + x2) // 2, y2 + 1, (x1 - CAP_SIDE, y2, x2 + CAP_SIDE, y2 + CAP_LENGTH)),
+                        ((x1 + x2) // 2, y1 - 1, (x1 - CAP_SIDE, y1 - CAP_LENGTH, x2 + CAP_SIDE, y1))]
+            else:
+                ends = [(x2 + 1, (y1 + y2) // 2, (x2, y1 - CAP_SIDE, x2 + CAP_LENGTH, y2 + CAP_SIDE)),
+                        (x1 - 1, (y1 + y2) // 2, (x1 - CAP_LENGTH, y1 - CAP_SIDE, x1, y2 + CAP_SIDE))]
+            for px, py, cap in ends:
+                if not any(ox1 <= px <= ox2 and oy1 <= py <= oy2 for _, ox1, oy1, ox2, oy2 in shapes):
+                    found.append((layer,) + cap)
+    return found
+
+
 # Held nets
 # Each routed net outside TOUCHED becomes special, with special wires of its
 # wire's shapes, and loses its guides. Each shape is checked against the
@@ -235,6 +292,7 @@ def shapes_of(wire):
 # has no shape of its own there.
 held = 0
 shapes = 0
+caps = 0
 mismatched = []
 probe = odb.dbShape()
 for net in block.getNets():
@@ -265,6 +323,9 @@ for net in block.getNets():
     for via, x, y, _ in vias:
         odb.dbSBox.create(swire, via, x, y, "NONE")
         shapes += 1
+    for layer, x1, y1, x2, y2 in line_end_caps(rects, vias):
+        odb.dbSBox.create(swire, layer, x1, y1, x2, y2, "NONE")
+        caps += 1
     odb.dbWire.destroy(wire)
     net.clearGuides()
     net.setSpecial()
@@ -273,7 +334,7 @@ if mismatched:
     for line in mismatched[:10]:
         print(f"held route: shape differs: {line}")
     stop(f"{len(mismatched)} shapes of held wires differ from odb's")
-print(f"held route: {held} nets held as {shapes} special shapes; {len(touched)} nets to route;"
+print(f"held route: {held} nets held as {shapes} special shapes and {caps} line-end caps; {len(touched)} nets to route;"
       f" {time.time() - start:.0f} s", flush=True)
 
 # Keep-outs beside clock wires

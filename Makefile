@@ -166,14 +166,12 @@ views-eco:
 	@$(call hand_off,$(ECO_DB),$(ECO_GDS),constraints/eco_func.sdc,constraints/eco_shift.sdc,eco)
 
 # I/O ECO revision
-# Its routing rounds route every signal wire again around the kept clock
-# wires (ECO_ROUTE_ROUND=full), as in release 1.1. With
-# ECO_ROUTE_ROUND=held they route only the changed nets, in a scratch
-# session where every other wire is held as a special wire, so that the
-# frozen tree's wires and their neighbours stay as the base left them; that
-# round does not yet end without corner-spacing markers between its new
-# wires and the held ones (run eco-held-1), so it is not the default.
-ECO_ROUTE_ROUND ?= full
+# Its routing rounds route only the changed nets (ECO_ROUTE_ROUND=held), in
+# a scratch session where every other wire is held as a special wire, so
+# that the frozen tree's wires and their neighbours stay as the base left
+# them (run eco-held-1). ECO_ROUTE_ROUND=full routes every signal wire
+# again around the kept clock wires, as release 1.1 did.
+ECO_ROUTE_ROUND ?= held
 HELD_ROUND := flow/reroute_held.tcl flow/held_route.py flow/held_check.tcl
 
 # The output stream moves to the north edge and both streams get their new

@@ -227,9 +227,9 @@ net's wires through the ECO's routing rounds: the rows marked 1.1 ECO
 and at TT, but the latest register is 2.5 ps later at SS and 4.9 ps
 earlier at FF, where the ECO's new signal wires run beside the kept clock
 wires; ``make check-eco`` allows 2 ps, so this is listed as open. A
-routing round that holds every unchanged wire (run eco-held-1, not the
-flow's default) kept the latest register within 1.1 ps at SS but did not
-yet sign off. For timing at the top, the ECO revision should use its own
+routing round that holds every unchanged wire (run eco-held-1, main's
+default since then, not yet in a release) keeps every figure within 2 ps
+(the latest ``clk`` register 1.4 ps later at SS and the skew 1.5 ps larger, every other figure within 0.4 ps) and signs off. For timing at the top, the ECO revision should use its own
 rows.
 
 AXI4-Lite clock

@@ -534,7 +534,7 @@ the kept wires' pins, let the new signal wires run at the default spacing
 beside the root: its load rose from 19.7 to 27.3 fF and every register's
 clock came 10 to 13 ps later (run route-13), so the rules stay on.
 
-The I/O ECO's routing rounds are the same by default. The change order
+The I/O ECO's routing rounds differ. The change order
 freezes the tree, and a route of every signal wire moves the coupling of
 the kept clock wires all over the die (2.5 ps at SS and 4.9 ps at FF at
 the latest register in release 1.1, against a 2 ps tolerance). With
@@ -543,11 +543,14 @@ the changed nets, in a scratch session (``flow/held_route.py``) where
 every other routed net is a special net with special wires of its wire's
 shapes, which the router neither routes nor moves; the new wires are
 encoded into the round's database, read back, and checked against the
-held wires in a fresh session (``flow/held_check.tcl``). That kept the
-ECO's clock within 1.2 ps of the base's, but the router neither avoids
-nor reports corner spacing between its minimum-area patches and special
-wires, and the markers that the check finds did not die out over further
-sessions (run eco-held-1), so it is not the default.
+held wires in a fresh session (``flow/held_check.tcl``). The router
+neither avoids nor reports corner spacing between its minimum-area patches
+and special wires, so each held VIA23 pad's open end on M3 gets a cap 20
+nm long, which its spacing check does respect, and the nets of each
+marker that the check still finds are routed again, with every other wire
+held. On release 1.1's base that took five sessions and kept the ECO's
+clock within 2 ps of the base's (run eco-held-1). ``ECO_ROUTE_ROUND=full``
+gives release 1.1's round.
 
 Three faults of the sessions before routing came to light on the way (run
 route-5). The first two are corrected in the flow since commit 0f20375

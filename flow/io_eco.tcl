@@ -255,10 +255,10 @@ report_checks -path_delay max -to $stream_outputs -group_path_count 5 -format fu
 report_checks -path_delay max -from $stream_inputs -group_path_count 5 \
   -format full_clock_expanded -fields {slew cap input_pins fanout} -digits 1 >> $base.paths
 
-# Routing round: every signal wire routed again around the kept clock wires
-# (flow/reroute.tcl), or with ROUTE_ROUND=held only the changed nets with
-# every other wire held (flow/reroute_held.tcl, run eco-held-1), which does
-# not yet end without markers between new and held wires
+# Routing round: with ROUTE_ROUND=held (the Makefile's default) only the
+# changed nets, with every other wire held (flow/reroute_held.tcl, run
+# eco-held-1); with ROUTE_ROUND=full every signal wire routed again around
+# the kept clock wires (flow/reroute.tcl), as release 1.1 did
 set round_mode [expr {[info exists ::env(ROUTE_ROUND)] ? $::env(ROUTE_ROUND) : "full"}]
 if {$round_mode ni {full held}} {
   error "ROUTE_ROUND must be full or held, not '$round_mode'"

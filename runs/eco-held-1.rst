@@ -242,8 +242,9 @@ Caps at held line ends
 Three forms of a cap, a special shape 20 nm long beyond each open line
 end of a held wire and 2 nm wider than it on each side, meant to make the
 router's spacing check keep new shapes off the next track there
-(``runs/eco-held-1.patch`` holds the first against commit ed9e05b); none
-is in main:
+(``runs/eco-held-1.patch`` holds the first against commit ed9e05b); the
+last, on the held VIA23 pads alone, is main's held round from commit
+4d65ae8:
 
 ====================================  =======================================================
 Caps on                               Result
@@ -257,7 +258,49 @@ wire and via shapes' ends, M2 and M3  3,698, 537, 398 violations after three pas
 wire and via shapes' ends, M3 alone   284,676 caps; 2,823, 434, 307 violations after three
                                       passes of session 1 (1,003, 14, 5 without caps);
                                       stopped
+VIA23 pads' ends, M3 alone            226,636 caps; session 1: 2,610, 512, 378, 21, 1 ... 1
+                                      (the M2 short); checks after sessions 2, 3 and 4: 13,
+                                      9 and 4 markers (47, 34, 25 without caps); session 5
+                                      (6 nets): none; sign-off and check-eco pass (below)
 ====================================  =======================================================
+
+Verification build with caps (the round of commit 4d65ae8)
+----------------------------------------------------------
+
+The same clone, on commit d1ee602 with ``flow/held_route.py`` replaced by
+the caps on VIA23 pads (the logic that commit 4d65ae8 then took, with
+other comments), ``make -o route_repair io_eco_gds THREADS=8
+ECO_ROUTE_ROUND=held``, then ``make signoff-eco THREADS=8
+SIGNOFF_FLAGS=--release ECO_ROUTE_ROUND=held`` and ``make check-eco``.
+
+Pin stage (``io_eco_pins``, 1,753 s): five sessions of 408, 409, 26, 13
+and 6 nets (detailed route 423, 359, 242, 212 and 145 s in each session's
+own count, 226,636 caps in the first), whose checks found 13, 9, 4 and 0
+markers between new and held wires after sessions 2 to 5::
+
+  held routing: 433 nets routed, 0 violations; 45567 other nets held, of them 1103 clock nets, 0 moved, 0 clock nets moved
+  routing round: 433 nets changed, 5 detailed routes, 0 violations, 1103 clock nets kept, 0 of them moved
+
+Routed repair (``io_eco``, 523 s): no hold slack below zero (worst +1.2 ps
+at FF in function mode, +1.1 ps in shift mode) and no pin over its limit
+(worst slew 315.7 ps at SS, the base's held pin), so no repair and no
+routing round.
+
+Sign-off: ``SIGNOFF PASS ansd_eco`` under the release bars, 29 passed,
+the ``routing`` and ``drc`` checks included; setup +104.7 ps at SS, hold
++1.1 ps, 70.61 mW at TT. ``make check-eco-changes``: 252 of 44,632 standard
+cells changed (0.56%). ``make check-eco`` passes: routed check, cell report, scan
+shift of the 16 chains, and the clock comparison (ECO against base, ps):
+
+======  =================  =================  ================  =================
+Corner  clk min            clk mean           clk max           clk skew
+======  =================  =================  ================  =================
+SS      298.4 / 298.4      339.2 / 338.8      370.2 / 368.8     71.8 / 70.3
+TT      224.8 / 224.8      252.6 / 252.4      282.4 / 282.4     57.6 / 57.6
+FF      181.3 / 181.3      203.8 / 203.6      237.3 / 237.3     56.0 / 56.0
+======  =================  =================  ================  =================
+
+Every ``axil_clk`` figure equals the base's to 0.1 ps.
 
 Base rebuilt at ed9e05b
 -----------------------
@@ -284,23 +327,22 @@ repair, rebuild release 1.1's base database.
 Decision
 --------
 
-The held round meets what it was built for: the ECO's clock stays within
-1.2 ps of the base's at every corner (first form), no clock wire moves,
-the pin stage takes 553 s instead of 2,033 s, and the routed repair has
-nothing to do. It fails sign-off on corner spacing between the router's
-minimum-area patches on new VIA34 pads and held VIA23 pads on the next M3
-track, which the router neither avoids nor reports against special wires.
-Routing the named nets again in further sessions left 47, 34 and 25
-markers, and caps that make the router keep off held line ends closed too
-many tracks. So the ECO's default stays release 1.1's round, which signs
-off and misses the clock comparison by 2.5 ps at SS and 4.9 ps at FF, and
-``eco-clock-wires`` stays in ``signoff/pending`` with this attempt added.
+The held round with caps on the held VIA23 pads meets what it was built
+for and signs off: the ECO's clock stays within 2 ps of the base's at
+every corner, no clock wire moves, and the routed repair has nothing to
+do. Main's ECO takes it by default (``ECO_ROUTE_ROUND=held``)
+(``ECO_ROUTE_ROUND=full`` gives release 1.1's round), and
+``eco-clock-wires`` leaves ``signoff/pending``. The verification build is
+not a release: its base database is release 1.1's, which the rebuild above
+shows a clean build of main reproduces, and its ECO stages ran in a clone
+whose ``flow/held_route.py`` differed from commit 4d65ae8's in comments
+only. Release 1.1's own ECO keeps its miss until a release run records
+the new round.
 
-Not tried: a cap on the held VIA23 pads' ends alone, where every marker
-read above lies; an edit of the new patches after the route (moving a
-patch to the pad's other end); and a route with the held signal nets as
+The earlier forms' faults stay recorded above. Not tried: an edit of the
+new patches after the route, and a route with the held signal nets as
 regular wires and only the clock nets special, whose first pass took
-17 GB and was stopped beside the release run.
+17 GB and was stopped beside the base's rebuild.
 
 Weaknesses:
 

@@ -339,12 +339,12 @@ buffers are those in the database at the stage reached.
      - release-1.1.rst
    * - eco-held-1
      - 8c7d0d6 to d1ee602
-     - the I/O ECO routed with only its changed nets, every other wire held as special wires, on release 1.1's base database: first form (89bea82) check-eco passes with the clock comparison (latest register 1.1 ps later at SS) but sign-off fails on 43 router and 13 deck corner-spacing markers between new and held wires; later forms with a check and further sessions did not converge; held round kept as ECO_ROUTE_ROUND=held, not the default; a rebuild of the base at ed9e05b reproduced release 1.1's base
-     - +103.7
+     - the I/O ECO routed with only its changed nets, every other wire held as special wires, on release 1.1's base database: first form (89bea82) passes check-eco but fails sign-off on 43 router and 13 deck corner-spacing markers between new and held wires; forms with a check and further sessions did not converge (47, 34, 25 markers); with caps on the held VIA23 pads (4d65ae8) 13, 9, 4, 0 markers in five sessions, SIGNOFF PASS (29) and check-eco passes (the latest ``clk`` register 1.4 ps later at SS and the skew 1.5 ps larger, every other figure within 0.4 ps); main's default; a rebuild of the base at ed9e05b reproduced release 1.1's base; not a release
+     - +104.7
      - 0
-     - +1.2
+     - +1.1
      - not run
-     - 43 and 13
+     - 0 (first form 43 and 13)
      - 44,983
      - 1,434
      - 7,384

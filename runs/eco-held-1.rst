@@ -349,7 +349,9 @@ Weaknesses:
 * The scratch router sees the held nets without their non-default rule,
   so a new wire may run at the default spacing beside a trunk net with
   double spacing; the first form's clock comparison includes that effect,
-  but it was not measured separately.
+  but it was not measured separately here. Run ndr-1 measured it
+  afterwards on this run's final ECO: none of the 433 routed nets comes
+  within the rule's spacing of a root wire.
 * The first form's ECO keeps the base's worst signal slew pin (315.7 ps at
   SS, 1.3% under the limit), whose wires are held.
 

@@ -14,11 +14,13 @@ on the east edge. The I/O ECO revision is made on the routed base and moves
 the output stream to the north edge with longer stream budgets. Its clock
 tree, macros, keep-out, power grid and outline are those of the base.
 
-Every figure below names the run it comes from. Release 1.1's figures
-come from its release run (run release-1.1, section Release run, commit
-fe71ec5), for both revisions. Release 1.0's signed-off databases are those
-of runs route-5 (base) and eco-2 (I/O ECO), whose figures are kept below
-for comparison.
+Every figure below names the run it comes from. Release 1.1.1 is the
+release: its figures come from its release run (run release-1.1.1, commit
+7091c9b), for both revisions. Its base revision is release 1.1's, figure
+for figure (run release-1.1, section Release run, commit fe71ec5), so rows
+of the base name both runs; its I/O ECO revision is new, built by the held
+routing round. Release 1.1's own ECO rows and release 1.0's databases
+(runs route-5, base, and eco-2, I/O ECO) are kept below for comparison.
 
 Hand-off views
 --------------
@@ -65,8 +67,14 @@ sign-off's. In release 1.1's release run the base revision's views took
 149 seconds and the ECO revision's 168 seconds on 4 threads; both passed
 the same checks, and the read-back gave setup +341.2 ps and hold +8.4 ps
 (base) and setup +276.0 ps and hold +7.8 ps (ECO) at TT, the sign-off
-slacks of that run. Each corner's model is written in a
-session of its own with only that corner loaded.
+slacks of that run. After release 1.1.1's release run, ``make views``
+(4 threads, 6 minutes 53 seconds) wrote the base revision's views in 205
+seconds and the ECO revision's in 208; both passed the same checks, and
+the read-back gave setup +341.2 ps and hold +8.4 ps (base) and setup
++279.2 ps and hold +7.9 ps (ECO) at TT, the sign-off slacks of that run.
+Each corner's model is written in a session of its own with only that
+corner loaded, from the function mode's clock and case analysis without
+the sign-off SDC's driving cells.
 
 Timing models
 ~~~~~~~~~~~~~
@@ -93,12 +101,15 @@ signed off on the netlist and SPEF, or keep that margin.
 ======  ===================  ===================  ==================  ============
 Corner  Clock tree path min  Clock tree path max  Output spread       Run
 ======  ===================  ===================  ==================  ============
-SS      227.1 ps             338.1 ps             40.0 ps             release-1.1
-TT      172.2 ps             260.6 ps             23.2 ps             release-1.1
-FF      141.1 ps             220.2 ps             18.3 ps             release-1.1
-SS      226.2 ps             340.6 ps             49.1 ps             release-1.1 ECO
-TT      171.5 ps             258.8 ps             24.9 ps             release-1.1 ECO
-FF      140.6 ps             215.6 ps             19.2 ps             release-1.1 ECO
+SS      227.1 ps             338.1 ps             40.0 ps             1.1.1, 1.1
+TT      172.2 ps             260.6 ps             23.2 ps             1.1.1, 1.1
+FF      141.1 ps             220.2 ps             18.3 ps             1.1.1, 1.1
+SS      227.1 ps             339.5 ps             48.0 ps             1.1.1 ECO
+TT      172.2 ps             260.6 ps             24.6 ps             1.1.1 ECO
+FF      141.1 ps             220.2 ps             19.3 ps             1.1.1 ECO
+SS      226.2 ps             340.6 ps             49.1 ps             1.1 ECO
+TT      171.5 ps             258.8 ps             24.9 ps             1.1 ECO
+FF      140.6 ps             215.6 ps             19.2 ps             1.1 ECO
 SS      285.8 ps             419.3 ps             35.7 ps             route-5
 TT      218.7 ps             324.2 ps             22.7 ps             route-5
 FF      180.2 ps             269.2 ps             17.7 ps             route-5
@@ -107,9 +118,11 @@ TT      212.0 ps             316.5 ps             23.8 ps             eco-2
 FF      173.9 ps             262.3 ps             17.7 ps             eco-2
 ======  ===================  ===================  ==================  ============
 
-Rows of run release-1.1 are release 1.1's (release run), those marked ECO
-the I/O ECO revision's. Rows of route-5 are release 1.0's base revision
-and rows of eco-2 its ECO revision, on release 1.0's tree.
+Rows marked 1.1.1 are release 1.1.1's (run release-1.1.1); its base
+rows equal release 1.1's (run release-1.1). Rows marked ECO are the I/O
+ECO revision's: 1.1.1 ECO is the release's, 1.1 ECO release 1.1's. Rows
+of route-5 are release 1.0's base revision and rows of eco-2 its ECO
+revision, on release 1.0's tree.
 
 The 41 ports without an arc are those that no logic reads or drives:
 address bits 1 and 0 of both AXI4-Lite address channels, ``s_axil_wdata``
@@ -193,17 +206,21 @@ Clocks
 count from the mean arrival at the registers, so the SoC must clock the
 block's neighbours at that time. This is the insertion delay that its own
 tree has to match: at SS, 338.8 ps after the edge at the pin in release
-1.1's base revision and 337.7 ps in its ECO revision (run release-1.1),
-against 396.1 ps in release 1.0's base (run route-5) and 390.6 ps in its
-ECO revision (run eco-2).
+1.1.1's base revision and 339.2 ps in its ECO revision (run
+release-1.1.1), against 337.7 ps in release 1.1's ECO revision (run
+release-1.1), 396.1 ps in release 1.0's base (run route-5) and 390.6 ps
+in its ECO revision (run eco-2).
 
 ==========  ==========================  =======  ==========================  ============  ============
 Corner      ``clk`` registers,          Skew     AXI4-Lite registers,        Macro lead    Run
             min, mean, max                       min, mean, max
 ==========  ==========================  =======  ==========================  ============  ============
-SS          298.4, 338.8, 368.8 ps      70.3     320.2, 335.5, 344.5 ps      49.7 to 81.4  release-1.1
-TT          224.8, 252.4, 282.4 ps      57.6     243.3, 252.9, 259.0 ps      30.9 to 58.7  release-1.1
-FF          181.3, 203.6, 237.3 ps      56.0     199.1, 205.6, 210.3 ps      20.8 to 45.9  release-1.1
+SS          298.4, 338.8, 368.8 ps      70.3     320.2, 335.5, 344.5 ps      49.7 to 81.4  1.1.1, 1.1
+TT          224.8, 252.4, 282.4 ps      57.6     243.3, 252.9, 259.0 ps      30.9 to 58.7  1.1.1, 1.1
+FF          181.3, 203.6, 237.3 ps      56.0     199.1, 205.6, 210.3 ps      20.8 to 45.9  1.1.1, 1.1
+SS          298.4, 339.2, 370.2 ps      71.8     320.2, 335.5, 344.5 ps      50.0 to 81.7  1.1.1 ECO
+TT          224.8, 252.6, 282.4 ps      57.6     243.3, 252.9, 259.0 ps      31.2 to 58.9  1.1.1 ECO
+FF          181.3, 203.8, 237.3 ps      56.0     199.1, 205.6, 210.3 ps      21.0 to 46.1  1.1.1 ECO
 SS          298.0, 337.7, 371.3 ps      73.3     319.2, 334.6, 343.5 ps      52.7 to 81.2  1.1 ECO
 TT          224.5, 251.4, 280.5 ps      56.1     242.6, 252.2, 258.3 ps      33.2 to 58.4  1.1 ECO
 FF          181.3, 202.7, 232.4 ps      51.2     198.6, 205.2, 209.8 ps      22.7 to 45.5  1.1 ECO
@@ -221,16 +238,17 @@ lead is how far the memory macros' clock comes ahead of the register mean.
 In release 1.0 the ECO revision kept the tree's cells and placement, but
 its routing round routed the clock nets again, so its arrivals were its
 own (run eco-2): the register mean at SS was 5.5 ps earlier than the
-base's and the skew 11.5 ps smaller. Release 1.1's flow keeps every clock
-net's wires through the ECO's routing rounds: the rows marked 1.1 ECO
-(run release-1.1) are within 2 ps of the base's in every minimum and mean
-and at TT, but the latest register is 2.5 ps later at SS and 4.9 ps
-earlier at FF, where the ECO's new signal wires run beside the kept clock
-wires; ``make check-eco`` allows 2 ps, so this is listed as open. A
-routing round that holds every unchanged wire (run eco-held-1, main's
-default since then, not yet in a release) keeps every figure within 2 ps
-(the latest ``clk`` register 1.4 ps later at SS and the skew 1.5 ps larger, every other figure within 0.4 ps) and signs off. For timing at the top, the ECO revision should use its own
-rows.
+base's and the skew 11.5 ps smaller. Release 1.1 kept every clock net's
+wires through the ECO's routing rounds but routed every signal wire
+again: the rows marked 1.1 ECO (run release-1.1) are within 2 ps of the
+base's in every minimum and mean and at TT, but the latest register is
+2.5 ps later at SS and 4.9 ps earlier at FF, where the new signal wires
+run beside the kept clock wires. Release 1.1.1's ECO routes only the
+changed nets and holds every other wire (the held round): its rows
+(run release-1.1.1) are within 2 ps of the base's everywhere, with the
+latest ``clk`` register 1.4 ps later at SS, the skew 1.5 ps larger and
+every other figure within 0.4 ps, which ``make check-eco`` passes. For
+timing at the top, the ECO revision should still use its own rows.
 
 AXI4-Lite clock
 ~~~~~~~~~~~~~~~
@@ -279,17 +297,18 @@ with an odd number of flops inverts its data.
 =======  ================  ==============  ==========  ======================
 Chain    Domain            Flops           Inverts     Runs
 =======  ================  ==============  ==========  ======================
-0        AXI4-Lite         72              no          route-5, release-1.1
-8, 15    ``clk``           755 each        yes         route-5, release-1.1
-others   ``clk``           754 each        no          route-5, release-1.1
+0        AXI4-Lite         72              no          route-5, 1.1, 1.1.1
+8, 15    ``clk``           755 each        yes         route-5, 1.1, 1.1.1
+others   ``clk``           754 each        no          route-5, 1.1, 1.1.1
 =======  ================  ==============  ==========  ======================
 
 No chain ends on the first stage of a reset pipeline, and no chain mixes the
 two clock branches. The chains are ordered again by clock leaf after the
 tree is built, which keeps each chain's flops and its last flop. The scan
 shift simulation passed on the final netlists of runs route-5 and eco-2,
-and on both revisions' final netlists in release 1.1's release run (16
-chains in 1,011 cycles).
+and on both revisions' final netlists in the release runs of release
+1.1 and 1.1.1 (16 chains in 1,011 cycles; runs release-1.1 and
+release-1.1.1).
 
 Keep-out
 --------
@@ -316,10 +335,11 @@ by M5 straps at a 2.7 um pitch over the macro.
 The specification allows a static drop of 3% on each rail, from the SoC's
 supply to the cells. The block's own share, measured by sign-off, was
 0.54% (3.76 mV) in run route-5, with 70.9 mW of workload power
-at TT, of which 62.4 mW is the macros' estimated power. In release 1.1's
-release run (run release-1.1) it is 0.58% (4.03 mV) on ``VDD`` and 0.43%
-(3.04 mV) on ``VSS`` in both revisions, with 70.56 mW (base) and 70.60 mW
-(ECO) of workload power. That leaves 2.42%, about 17 mV at the 0.7 V of
+at TT, of which 62.4 mW is the macros' estimated power. In release
+1.1.1's release run (run release-1.1.1) it is 0.58% (4.03 mV) on ``VDD``
+and 0.43% (3.04 mV) on ``VSS`` in both revisions, with 70.56 mW (base)
+and 70.61 mW (ECO) of workload power; release 1.1's (run release-1.1)
+were the same drops with 70.56 and 70.60 mW. That leaves 2.42%, about 17 mV at the 0.7 V of
 TT, for the SoC's grid, bumps and package down to the block's M7 pins.
 The ECO revision's drop was 0.54% (3.77 mV) in run eco-2, with 71.0 mW of
 workload power.
@@ -347,11 +367,11 @@ simulation for any point that the solver leaves undecided.
 =========  ==================================  ==================================  ======================
 Revision   Proved equal to the RTL             Rests on simulation                 Runs
 =========  ==================================  ==================================  ======================
-Base       every port, output, clock, reset    the next state of                   route-8, release-1.1
+Base       every port, output, clock, reset    the next state of                   route-8, 1.1, 1.1.1
            and macro input, and the next       ``registers.transfer_bytes[1]``
            state of 11,403 of the 11,404
            registers
-I/O ECO    the same                            the same register                   route-8, release-1.1
+I/O ECO    the same                            the same register                   route-8, 1.1, 1.1.1
 =========  ==================================  ==================================  ======================
 
 The one register that is not proved holds bit 1 of the number of bytes in

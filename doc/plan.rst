@@ -537,8 +537,9 @@ clock came 10 to 13 ps later (run route-13), so the rules stay on.
 The I/O ECO's routing rounds differ. The change order
 freezes the tree, and a route of every signal wire moves the coupling of
 the kept clock wires all over the die (2.5 ps at SS and 4.9 ps at FF at
-the latest register in release 1.1, against a 2 ps tolerance). With
-``ECO_ROUTE_ROUND=held`` the rounds (``flow/reroute_held.tcl``) route only
+the latest register in release 1.1, against a 2 ps tolerance). In the
+held round, the default since commit fc9858e and release 1.1.1's, the
+rounds (``flow/reroute_held.tcl``) route only
 the changed nets, in a scratch session (``flow/held_route.py``) where
 every other routed net is a special net with special wires of its wire's
 shapes, which the router neither routes nor moves; the new wires are
@@ -549,8 +550,9 @@ and special wires, so each held VIA23 pad's open end on M3 gets a cap 20
 nm long, which its spacing check does respect, and the nets of each
 marker that the check still finds are routed again, with every other wire
 held. On release 1.1's base that took five sessions and kept the ECO's
-clock within 2 ps of the base's (run eco-held-1). ``ECO_ROUTE_ROUND=full``
-gives release 1.1's round.
+clock within 2 ps of the base's (run eco-held-1), and release 1.1.1's
+release run built the same ECO from an empty folder (run release-1.1.1).
+``ECO_ROUTE_ROUND=full`` gives release 1.1's round.
 
 Three faults of the sessions before routing came to light on the way (run
 route-5). The first two are corrected in the flow since commit 0f20375

@@ -349,3 +349,15 @@ buffers are those in the database at the stage reached.
      - 1,434
      - 7,384
      - eco-held-1.rst
+   * - release-1.1.1 (release run)
+     - 7091c9b
+     - make signoff THREADS=8 SIGNOFF_FLAGS=--release from an empty folder in one command, 3 h 26 min, exit status 0: base SIGNOFF PASS (28), equal to release 1.1's base figure for figure; ECO built by the held round (433 nets, five sessions, markers 13, 9, 4, 0, no routed repair) SIGNOFF PASS (29), 0.56% of cells changed, every own check passes, check-eco's clock comparison included (latest clk register 1.4 ps later at SS); release 1.1.1
+     - +104.4 (ECO +104.7)
+     - 0
+     - +0.6 (ECO +1.1)
+     - 0
+     - 0
+     - 44,931 (ECO 44,983)
+     - 1,434 (ECO 1,434)
+     - 7,377 (ECO 7,384)
+     - release-1.1.1.rst

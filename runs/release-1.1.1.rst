@@ -26,23 +26,23 @@ minutes.
 
 Stage times, 8 threads:
 
-========================================  ==========  =====================
-Stage                                     Seconds     release 1.1 (seconds)
-========================================  ==========  =====================
-``1_synth``                               91          89
-``2_floorplan`` to ``11_repair``          364         460
-``12_cts``                                1,856       2,006
-``12_restitch`` to ``15_route_hold_shift``  454       506
-``16_route``                              1,751       2,077
-``17_final``                              17          20
-``18_route_repair`` (one round)           3,814       3,610
-``18_route_repair_gds``                   14          9
-base GDS written after                    8,362       8,690
-``io_eco_pins`` (held round, 5 sessions)  1,811       2,033 (full round)
-``io_eco`` (routed repair)                463         3,331
-``io_eco_gds``                            13          9
-whole command                             12,335      15,643
-========================================  ==========  =====================
+==============================================  ==========  =====================
+Stage                                           Seconds     release 1.1 (seconds)
+==============================================  ==========  =====================
+``1_synth``                                     91          89
+``2_floorplan`` to ``11_repair``                364         460
+``12_cts``                                      1,856       2,006
+``12_restitch`` to ``15_route_hold_shift``      454         506
+``16_route``                                    1,751       2,077
+``17_final``                                    17          20
+``18_route_repair`` (one round)                 3,814       3,610
+``18_route_repair_gds``                         14          9
+base GDS written after                          8,362       8,690
+``io_eco_pins`` (held round, 5 sessions)        1,811       2,033 (full round)
+``io_eco`` (routed repair)                      463         3,331
+``io_eco_gds``                                  13          9
+whole command                                   12,335      15,643
+==============================================  ==========  =====================
 
 The ECO's GDS was written at 22:29:23; its sign-off, the cell-change
 check and ``make check-eco`` took the remaining 28 minutes.

@@ -561,7 +561,8 @@ def decode_stream(beats, lanes=LANES):
         if last and not block_last:
             codes.append(6)
 
-        if mode == "counts" and next_mode == "header" and not codes:
+        # Code 7 on the last count beat still accepts the substream
+        if mode == "counts" and next_mode == "header" and all(code == 7 for code in codes):
             current["input_done"] = t
             block_subs.append(current)
             accepted.append(current)

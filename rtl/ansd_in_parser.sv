@@ -612,6 +612,7 @@ module ansd_in_parser #(
           code = 4'd6;
         end else if (!head_last && counts_last) begin
           code = 4'd7;
+          accept = 1'b1;
         end else begin
           accept = 1'b1;
           state_next = counts_last ? EXPECT_BLOCK : EXPECT_HEADER;

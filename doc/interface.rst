@@ -98,22 +98,31 @@ Address  Name                    Access  Reset       Content
 0x004    ``LANES``               RO      ``LANES``   lane count in [3:0]
 0x008    ``IRQ_ENABLE``          RW      0           [0] format error, [1] block received
 0x00C    ``STATUS``              RO/W1C  0           [0] ``format_error``, sticky, write 1 to
-                                                     clear; [1] ``block_received``, sticky,
-                                                     write 1 to clear; [8] ``busy``, read only
+                                                     clear; [1] ``block_received``, set at
+                                                     each block that ``BLOCK_COUNT`` counts,
+                                                     sticky, write 1 to clear; [8] ``busy``,
+                                                     read only
 0x010    ``ERROR_CODE``          RO      0           [3:0] code of the first format error
-                                                     since ``format_error`` was last clear
+                                                     since ``format_error`` was last clear,
+                                                     0 while ``format_error`` is clear
 0x014    ``COMMAND``             WO      0           [0] write 1 to clear the three counters;
                                                      reads as 0
 0x018    ``BLOCK_COUNT``         RO      0           blocks whose TLAST beat the parser took,
-                                                     including blocks with a format error
+                                                     including blocks with a format error,
+                                                     wrapping at 2^32
 0x01C    ``SUBSTREAM_COUNT``     RO      0           packets completed on ``m_axis`` (TLAST
-                                                     transfers)
+                                                     transfers), wrapping at 2^32
 0x020    ``BYTE_COUNT``          RO      0           bytes transferred on ``m_axis`` (set TKEEP
                                                      bits), wrapping at 2^32
 =======  ======================  ======  ==========  ==========================================
 
-``busy`` is high while the parser is inside a block, a lane has an
-unfinished substream, or the packer holds a byte.
+``busy`` is high while any of the following holds:
+
+- the parser is inside a block, including while it discards input and
+  writes zero beats after a format error,
+- a lane has an unfinished substream, which stays unfinished until the lane
+  has dropped the substream's unused payload,
+- the packer holds a byte.
 
 ``irq`` is high while a flag in ``STATUS`` bits 1 and 0 is set together with
 the same bit of ``IRQ_ENABLE``. It is updated at each AXI4-Lite edge.
@@ -146,8 +155,10 @@ response is taken                               until the read response has been
 A W1C or counter clear written during a main    Dropped. The write completes with OKAY. The
 reset, or in flight when either reset starts    flags and counters are cleared by the main
                                                 reset anyway.
-Reads and writes during a main reset alone      Served normally. ``IRQ_ENABLE`` keeps and takes
-                                                writes; main-domain registers read as zero.
+Reads and writes during a main reset alone      Served normally. ``IRQ_ENABLE`` keeps its value
+                                                and takes writes. ``STATUS``, ``ERROR_CODE``
+                                                and the counters read as zero, and ``ID`` and
+                                                ``LANES`` read their constants.
 A transfer on ``s_axis`` or ``m_axis`` during   None takes place: ``s_axis_tready`` and
 a main reset                                    ``m_axis_tvalid`` are low.
 An AXI4-Lite reset during a transaction         The transaction is abandoned. No response is

@@ -176,8 +176,11 @@ Format errors
 
 The parser checks every beat against the format. The first violation sets
 the sticky ``format_error`` flag, records its code in ``ERROR_CODE`` and
-raises ``irq`` if enabled. The parser then discards input up to and
-including the next beat with TLAST.
+raises ``irq`` if enabled. When one beat breaks several rules, the lowest of
+their codes is recorded. The parser then discards input from the beat that
+raised the error up to and including the next beat with TLAST, so an error
+beat with TLAST ends the discard itself. A payload beat whose TLAST is wrong
+(code 6 or 7) is still written into its FIFO.
 
 ====  =================================================================
 Code  Violation
@@ -214,9 +217,16 @@ stream can never hang the block, and a good block that follows decodes
 correctly.
 
 The lane's own check (code 10) also covers a header that declares more
-payload than its symbols use: the lane reads and drops the rest of its
-substream's payload beats before it starts the next substream, so leftover
-bits never reach the next substream.
+payload than its symbols use. The lane reads and drops the rest of its
+substream's payload, one 32-bit word a cycle, before it starts the next
+substream, so leftover bits never reach the next substream. Where the
+excess is large, such a header holds the lane for as long as the drop
+takes, and the input as well whenever the lane's FIFO is full.
+
+The lane finds code 10 when it releases the substream's table half, after
+the last byte and any dropped payload. Code 10 sets ``format_error`` as a
+parser error does, and ``ERROR_CODE`` takes whichever error is found first.
+A parser error found in the same cycle as code 10 is recorded instead.
 
 Substream numbers and TDEST
 ---------------------------
@@ -301,6 +311,11 @@ any cycles stalled behind the parser's counts writes, which have priority on
 the one port of the counts macro. A counts header holds the parser for 128
 cycles (one counts word a cycle), so each FIFO must cover 128 cycles of
 consumption: 8 entries of 128 bits last 146 cycles at 7 bits a symbol.
+
+The sustained figure assumes that the encoder sends each substream header
+only when the parser can take it, that is, once the build of the substream
+two headers earlier has finished. A header sent earlier is held, and so is
+all payload behind it, for every lane.
 
 Clocks
 ------
@@ -626,12 +641,17 @@ cover the two pipeline stages, the edge at which the logic takes the reset,
 and one edge of the other domain for the far end of each toggle pair, with
 a margin of two cycles of the reset's domain. ``s_axil_aresetn`` is sampled
 only on ``axil_clk`` edges and must be held through at least four of them.
+The flags and ``ERROR_CODE`` stay clear up to and including the second
+AXI4-Lite edge at which ``s_axil_aresetn`` is sampled high, so a flag event
+until then is lost.
 
 The port handshake registers (``s_axis_tready``, ``m_axis_tvalid`` and the
 AXI4-Lite ready and valid registers) are held in reset while either the
-reset port or the last pipeline stage is asserted. A port therefore refuses
-transfers from the first edge at which its reset port is low, and opens
-again in the same cycle as the logic behind it.
+reset port or the last pipeline stage is asserted. They fall at the first
+edge at which the reset port is sampled low, so a transfer at that edge
+still takes place. An input beat taken at that edge is lost with the reset,
+and an AXI4-Lite transaction whose address or write data is taken then is
+abandoned. A port opens again in the same cycle as the logic behind it.
 
 A main reset alone ends every transfer on both streams. A packet in progress
 on the output is cut without TLAST, and the DMA must start again with a
@@ -639,8 +659,9 @@ block header. The configuration is kept, and AXI4-Lite reads and writes
 continue to work throughout a main reset. An AXI4-Lite command written
 while the main domain is in reset is dropped.
 
-An AXI4-Lite reset alone returns the registers to their defaults and
-abandons any AXI4-Lite transaction, while the decode continues undisturbed.
+An AXI4-Lite reset alone clears ``IRQ_ENABLE``, the flags and
+``ERROR_CODE``, keeps the counters, and abandons any AXI4-Lite transaction,
+while the decode continues undisturbed.
 A command in flight between the domains at either reset is dropped.
 
 Memories

@@ -682,7 +682,9 @@ Macro                   Count  Use
 
 The banks are used alternately by accepted substreams. The parser holds a
 substream header while the build that reads the bank it would write is not
-finished. The macros have a typical timing view only, so timing derates
+finished, while the table builder has not yet taken the previous build
+request, and while the lane that the header would take has three packets
+that the output has not yet completed. The macros have a typical timing view only, so timing derates
 them by 10%.
 
 Floorplan

@@ -358,9 +358,16 @@ CLOCK_REFERENCE ?=
 check-clock:
 	@DB=$(FINAL_DB) OUT=$(CLOCK_OUT) REFERENCE=$(CLOCK_REFERENCE) scripts/check_clock.sh
 
+# Macros, supply wires and block pins of the ECO against the base's: only
+# the output stream moves, to the north edge in the east edge's order
+.PHONY: check-eco-frozen
+check-eco-frozen:
+	@BASE=$(BASE_DB) ECO=$(ECO_BUILD)/io_eco.odb openroad -no_init -exit scripts/check_eco_frozen.tcl
+
 # The own checks of the ECO revision: routed, clock and scan shift on its
-# final database. Its tree is frozen, so its clock figures must equal the
-# base's (build/check_clock, from make check-clock) within 2 ps.
+# final database, and what the change order freezes. Its tree is frozen, so
+# its clock figures must equal the base's (build/check_clock, from make
+# check-clock) within 2 ps.
 .PHONY: check-eco
 check-eco:
 	@status=0; \
@@ -369,4 +376,5 @@ check-eco:
 	  CLOCK_REFERENCE=build/check_clock/summary.txt || status=1; \
 	$(MAKE) --no-print-directory cell-report FINAL_DB=$(ECO_BUILD)/io_eco.odb || status=1; \
 	$(MAKE) --no-print-directory check-scan SCAN_DB=$(ECO_BUILD)/io_eco.odb SCAN_REPORT=$(BUILD)/12_restitch.rpt || status=1; \
+	$(MAKE) --no-print-directory check-eco-frozen || status=1; \
 	exit $$status

@@ -174,8 +174,9 @@ proc read_markers {file} {
 # only the nets that the markers name, on both sides, with every other wire
 # held, the earlier sessions' new wires included; a session that routed
 # everything again would meet the router's blind spot anew each time (44
-# and then 29 markers in the third verification build). Up to six
-# sessions. A clock net stays held; the marker's place beside it is kept
+# and then 29 markers in the third verification build). Up to ten
+# sessions: release 1.2's ECO needed more than six, with 16, 11, 7 and 1
+# markers in its third to sixth. A clock net stays held; the marker's place beside it is kept
 # free of new wires in the next sessions instead: in the second
 # verification build, 5 of the 44 markers were corner-spacing markers on M3
 # between new wires and the wires of clock gate outputs.
@@ -294,7 +295,7 @@ while 1 {
   puts "session $attempts: $violations violations, [llength $markers] markers; next session:\
     [dict size $next] nets, of them held until now: [lsort [dict keys $held_named]];\
     keep-outs beside clock wires added: $new_keepouts"
-  if {[dict size $next] == 0 || $attempts >= 6} {
+  if {[dict size $next] == 0 || $attempts >= 10} {
     error "$violations violations and [llength $markers] markers left after $attempts sessions, see $source"
   }
   dict for {name net} $held_named {

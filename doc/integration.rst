@@ -17,14 +17,15 @@ to take.
 The block comes in two revisions. The base revision has the output stream
 on the east edge. The I/O ECO revision is made on the routed base and moves
 the output stream to the north edge with longer stream budgets. Its clock
-tree, macros, keep-out, power grid and outline are those of the base.
+tree, macros, keep-out, power grid and outline are those of the base
+(``make check-eco`` compares the macros, supply wires and pins).
 
-Every figure below names the run it comes from. Release 1.1.1 is the
-release: its figures come from its release run (run release-1.1.1, commit
-7091c9b), for both revisions. Its base revision is release 1.1's, figure
-for figure (run release-1.1, section Release run, commit fe71ec5), so rows
-of the base name both runs; its I/O ECO revision is new, built by the held
-routing round. Release 1.1's own ECO rows and release 1.0's databases
+Every figure below names the run it comes from. Release 1.2 is the
+release: its figures come from run release-1.2, for both revisions, built
+from commit fdd8fe7 (base) and commit 34f6486 (I/O ECO). It differs from
+release 1.1.1 by the parser's mended acceptance rule, so both revisions
+were laid out again. Release 1.1.1's rows (run release-1.1.1, whose base
+is release 1.1's), release 1.1's own ECO rows and release 1.0's databases
 (runs route-5, base, and eco-2, I/O ECO) are kept below for comparison.
 
 Hand-off views
@@ -83,6 +84,12 @@ slacks of that run. After release 1.1.1's release run, ``make views``
 seconds and the ECO revision's in 208; both passed the same checks, and
 the read-back gave setup +341.2 ps and hold +8.4 ps (base) and setup
 +279.2 ps and hold +7.9 ps (ECO) at TT, the sign-off slacks of that run.
+After release 1.2's sign-off, ``make views`` (4 threads, 219 seconds)
+wrote the base revision's views in 110 seconds and the ECO revision's in
+109; both matched the timer on 387 ports at each corner, and the
+read-back gave setup +338.4 ps and hold +6.5 ps (base) and setup
++276.7 ps and hold +6.0 ps (ECO) at TT, the sign-off slacks of that run
+(run release-1.2).
 Each corner's model is written in a session of its own with only that
 corner loaded, from the function mode's clock and case analysis without
 the sign-off SDC's driving cells.
@@ -112,6 +119,12 @@ signed off on the netlist and SPEF, or keep that margin.
 ======  ===================  ===================  ==================  ============
 Corner  Clock tree path min  Clock tree path max  Output spread       Run
 ======  ===================  ===================  ==================  ============
+SS      236.6 ps             341.9 ps             39.1 ps             1.2
+TT      179.0 ps             264.4 ps             23.3 ps             1.2
+FF      146.5 ps             222.3 ps             17.5 ps             1.2
+SS      236.6 ps             342.8 ps             46.7 ps             1.2 ECO
+TT      179.0 ps             264.4 ps             24.8 ps             1.2 ECO
+FF      146.5 ps             222.3 ps             20.3 ps             1.2 ECO
 SS      227.1 ps             338.1 ps             40.0 ps             1.1.1, 1.1
 TT      172.2 ps             260.6 ps             23.2 ps             1.1.1, 1.1
 FF      141.1 ps             220.2 ps             18.3 ps             1.1.1, 1.1
@@ -129,9 +142,11 @@ TT      212.0 ps             316.5 ps             23.8 ps             eco-2
 FF      173.9 ps             262.3 ps             17.7 ps             eco-2
 ======  ===================  ===================  ==================  ============
 
-Rows marked 1.1.1 are release 1.1.1's (run release-1.1.1); its base
-rows equal release 1.1's (run release-1.1). Rows marked ECO are the I/O
-ECO revision's: 1.1.1 ECO is the release's, 1.1 ECO release 1.1's. Rows
+Rows marked 1.2 are the release's (run release-1.2). Rows marked 1.1.1
+are release 1.1.1's (run release-1.1.1); its base rows equal release
+1.1's (run release-1.1). Rows marked ECO are the I/O ECO revision's: 1.2
+ECO is the release's, 1.1.1 ECO release 1.1.1's and 1.1 ECO release
+1.1's. Rows
 of route-5 are release 1.0's base revision and rows of eco-2 its ECO
 revision, on release 1.0's tree.
 
@@ -216,9 +231,10 @@ Clocks
 ``clk`` runs at 850 MHz (1176 ps) and enters on the south edge. The budgets
 count from the mean arrival at the registers, so the SoC must clock the
 block's neighbours at that time. This is the insertion delay that its own
-tree has to match: at SS, 338.8 ps after the edge at the pin in release
-1.1.1's base revision and 339.2 ps in its ECO revision (run
-release-1.1.1), against 337.7 ps in release 1.1's ECO revision (run
+tree has to match: at SS, 345.6 ps after the edge at the pin in release
+1.2's base revision and 345.8 ps in its ECO revision (run release-1.2),
+against 338.8 and 339.2 ps in release 1.1.1 (run release-1.1.1),
+337.7 ps in release 1.1's ECO revision (run
 release-1.1), 396.1 ps in release 1.0's base (run route-5) and 390.6 ps
 in its ECO revision (run eco-2).
 
@@ -226,6 +242,12 @@ in its ECO revision (run eco-2).
 Corner      ``clk`` registers,          Skew     AXI4-Lite registers,        Macro lead    Run
             min, mean, max                       min, mean, max
 ==========  ==========================  =======  ==========================  ============  ============
+SS          299.8, 345.6, 375.5 ps      75.7     330.3, 345.3, 354.3 ps      40.2 to 74.3  1.2
+TT          224.6, 258.2, 288.1 ps      63.5     250.7, 260.1, 266.5 ps      26.3 to 54.7  1.2
+FF          181.6, 209.0, 240.6 ps      59.0     205.1, 211.6, 216.5 ps      19.0 to 43.9  1.2
+SS          299.8, 345.8, 376.5 ps      76.7     330.3, 345.3, 354.3 ps      40.5 to 74.5  1.2 ECO
+TT          224.6, 258.4, 288.1 ps      63.5     250.7, 260.1, 266.5 ps      26.4 to 54.9  1.2 ECO
+FF          181.6, 209.1, 240.6 ps      59.0     205.1, 211.6, 216.5 ps      19.2 to 44.1  1.2 ECO
 SS          298.4, 338.8, 368.8 ps      70.3     320.2, 335.5, 344.5 ps      49.7 to 81.4  1.1.1, 1.1
 TT          224.8, 252.4, 282.4 ps      57.6     243.3, 252.9, 259.0 ps      30.9 to 58.7  1.1.1, 1.1
 FF          181.3, 203.6, 237.3 ps      56.0     199.1, 205.6, 210.3 ps      20.8 to 45.9  1.1.1, 1.1
@@ -258,8 +280,11 @@ run beside the kept clock wires. Release 1.1.1's ECO routes only the
 changed nets and holds every other wire (the held round): its rows
 (run release-1.1.1) are within 2 ps of the base's everywhere, with the
 latest ``clk`` register 1.4 ps later at SS, the skew 1.5 ps larger and
-every other figure within 0.4 ps, which ``make check-eco`` passes. For
-timing at the top, the ECO revision should still use its own rows.
+every other figure within 0.4 ps, which ``make check-eco`` passes.
+Release 1.2's ECO, built the same way, has the latest ``clk`` register
+1.0 ps later at SS and the skew 1.0 ps larger than its base, and every
+other figure within 0.2 ps (run release-1.2). For timing at the top, the
+ECO revision should still use its own rows.
 
 AXI4-Lite clock
 ~~~~~~~~~~~~~~~

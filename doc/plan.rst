@@ -566,9 +566,10 @@ neither avoids nor reports corner spacing between its minimum-area patches
 and special wires, so each held VIA23 pad's open end on M3 gets a cap 20
 nm long, which its spacing check does respect, and the nets of each
 marker that the check still finds are routed again, with every other wire
-held. On release 1.1's base that took five sessions and kept the ECO's
-clock within 2 ps of the base's (run eco-held-1), and release 1.1.1's
-release run built the same ECO from an empty folder (run release-1.1.1).
+held, for up to ten sessions. On release 1.1's base that took five
+sessions and kept the ECO's clock within 2 ps of the base's (run
+eco-held-1), and on release 1.2's base seven, with 16, 11, 7, 1 and 0
+markers in the last five (run release-1.2).
 ``ECO_ROUTE_ROUND=full`` gives release 1.1's round.
 
 Three faults of the sessions before routing came to light on the way (run

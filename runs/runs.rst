@@ -445,3 +445,27 @@ buffers are those in the database at the stage reached.
      - n/a
      - n/a
      - g1-1.rst
+   * - release-1.2 (release)
+     - fdd8fe7 (base), 34f6486 (I/O ECO)
+     - the parser's acceptance mended (code 7 on a last count beat accepts); both revisions laid out again from an empty folder by make signoff THREADS=8, whose sign-off refused --release with --record; base routed repair in three full rounds (a round-2 route put 59 pins over the slew limit, mended in round 3); ECO's held round stopped at the cap of six sessions with one marker, built again at 34f6486 in seven; sign-off by hand, --record then --release: base SIGNOFF PASS (29), ECO SIGNOFF PASS (30); 0.56% of cells changed; every own check passes, check-eco's frozen comparison of macros, grid and pins included
+     - +52.4 (ECO +52.4)
+     - 0
+     - +4.7 (ECO +4.5)
+     - 0
+     - 0
+     - 45,028 (ECO 45,076)
+     - 1,719 (ECO 1,719)
+     - 7,392 (ECO 7,399)
+     - release-1.2.rst
+   * - g1-4
+     - fdd8fe7 and 4affd1c (flow files equal)
+     - 1 GHz grade on the mended RTL, 4 threads: registers 328.5 to 393.0 ps at placement, +20.0 ps at global route, +16.9 ps routed, Vt stage to +20.3 ps (0.33% SLVT); routed repair round 1 met hold and slew, round 2 (floor misses only) stopped with one held-round marker after six sessions; round 1's database signed off by hand at 1 GHz: 28 passed, record failed (no row), register skew 75.1 ps at SS, clock pin slew 44.8 ps at TT
+     - +17.1 (sign-off, 1000 ps)
+     - 0
+     - +3.1 (sign-off, FF)
+     - 0
+     - 0
+     - see g1-4.rst
+     - see g1-4.rst
+     - 7,388
+     - g1-4.rst

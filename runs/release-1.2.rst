@@ -262,12 +262,13 @@ Layout pictures, drawn by ``scripts/image.py`` from each revision's DEF:
 Decision
 --------
 
-Both revisions sign off under the release bars on one build from an empty
-folder, every own check passes, and no pending row stands in
-``signoff/pending`` or ``tb/pending``. This is release 1.2. The base comes from commit
-fdd8fe7 and the I/O ECO from commit 34f6486; the sign-off runs and the
-ECO's own checks were started by hand, so no single command's exit status
-covers them.
+Both revisions pass sign-off under the release bars on one build of the
+base from an empty folder, and every own check passes. These are hand
+runs, though. The base comes from commit fdd8fe7 and the I/O ECO from
+commit 34f6486, and the sign-off runs and the ECO's own checks were
+started by hand, so no single ``make signoff`` covers them and they are
+not the release's sign-off. The figures were recorded here (commit 7465210). Run
+release-1.2-2 is the release run: one ``make signoff`` at one commit.
 
 Hand-off views
 --------------

@@ -445,7 +445,7 @@ buffers are those in the database at the stage reached.
      - n/a
      - n/a
      - g1-1.rst
-   * - release-1.2 (release)
+   * - release-1.2 (hand runs)
      - fdd8fe7 (base), 34f6486 (I/O ECO)
      - the parser's acceptance mended (code 7 on a last count beat accepts); both revisions laid out again from an empty folder by make signoff THREADS=8, whose sign-off refused --release with --record; base routed repair in three full rounds (a round-2 route put 59 pins over the slew limit, mended in round 3); ECO's held round stopped at the cap of six sessions with one marker, built again at 34f6486 in seven; sign-off by hand, --record then --release: base SIGNOFF PASS (29), ECO SIGNOFF PASS (30); 0.56% of cells changed; every own check passes, check-eco's frozen comparison of macros, grid and pins included
      - +52.4 (ECO +52.4)
@@ -469,3 +469,15 @@ buffers are those in the database at the stage reached.
      - see g1-4.rst
      - 7,388
      - g1-4.rst
+   * - release-1.2-2 (release)
+     - 4a05da9
+     - release run of release 1.2: make signoff THREADS=8 SIGNOFF_FLAGS=--release from an empty folder, exit 0 after 13,980 s; both revisions' final DEF and netlist byte for byte those of release-1.2 (base routed repair in three rounds, ECO held round in seven sessions); base SIGNOFF PASS (29), ECO SIGNOFF PASS (30), record on the rows of 7465210; every own check, check-eco with its frozen comparison included, passes inside the target
+     - +52.4 (ECO +52.4)
+     - 0
+     - +4.7 (ECO +4.5)
+     - 0
+     - 0
+     - 45,028 (ECO 45,076)
+     - 1,719 (ECO 1,719)
+     - 7,392 (ECO 7,399)
+     - release-1.2-2.rst

@@ -21,12 +21,11 @@ tree, macros, keep-out, power grid and outline are those of the base
 (``make check-eco`` compares the macros, supply wires and pins).
 
 Every figure below names the run it comes from. Release 1.2 is the
-release: its figures come from run release-1.2, for both revisions, built
-from commit fdd8fe7 (base) and commit 34f6486 (I/O ECO). It differs from
-release 1.1.1 by the parser's mended acceptance rule, so both revisions
-were laid out again. Release 1.1.1's rows (run release-1.1.1, whose base
-is release 1.1's), release 1.1's own ECO rows and release 1.0's databases
-(runs route-5, base, and eco-2, I/O ECO) are kept below for comparison.
+release: both revisions were built and signed off by one ``make signoff``
+from an empty folder at commit 4a05da9 (run release-1.2-2). Release
+1.1.1's rows (run release-1.1.1, whose base is release 1.1's), release
+1.1's own ECO rows and release 1.0's databases (runs route-5, base, and
+eco-2, I/O ECO) are kept below for comparison.
 
 Hand-off views
 --------------
@@ -67,29 +66,12 @@ the cell libraries differ between corners.
 Before the views are accepted, each corner's model is compared port by port
 with the timer on the same layout at a load of 10 fF, and the build stops
 if any arc is more than 1 ps off. The written constraints, abstract and
-models are then read back into OpenROAD. On the database of run route-1,
-the arcs matched within 0.02 ps, and the read-back function-mode
-constraints gave the sign-off slacks at TT (setup +342.8 ps, hold
--12.3 ps). The base revision's views of run route-5 took 178 seconds on 4
-threads and passed the same checks; the read-back function-mode
-constraints gave setup +309.7 ps and hold +12.2 ps at TT, the sign-off
-slacks of that run. The ECO revision's views of run eco-2 took 188 seconds
-and passed them too, with setup +310.0 ps and hold +13.9 ps at TT, again
-sign-off's. In release 1.1's release run the base revision's views took
-149 seconds and the ECO revision's 168 seconds on 4 threads; both passed
-the same checks, and the read-back gave setup +341.2 ps and hold +8.4 ps
-(base) and setup +276.0 ps and hold +7.8 ps (ECO) at TT, the sign-off
-slacks of that run. After release 1.1.1's release run, ``make views``
-(4 threads, 6 minutes 53 seconds) wrote the base revision's views in 205
-seconds and the ECO revision's in 208; both passed the same checks, and
-the read-back gave setup +341.2 ps and hold +8.4 ps (base) and setup
-+279.2 ps and hold +7.9 ps (ECO) at TT, the sign-off slacks of that run.
-After release 1.2's sign-off, ``make views`` (4 threads, 219 seconds)
-wrote the base revision's views in 110 seconds and the ECO revision's in
-109; both matched the timer on 387 ports at each corner, and the
-read-back gave setup +338.4 ps and hold +6.5 ps (base) and setup
-+276.7 ps and hold +6.0 ps (ECO) at TT, the sign-off slacks of that run
-(run release-1.2).
+models are then read back into OpenROAD. On release 1.2's databases,
+``make views`` (4 threads, 3 minutes 45 seconds) wrote the base
+revision's views in 114 seconds and the ECO revision's in 111. Both
+matched the timer on 387 ports at each corner, and the read-back gave
+setup +338.4 ps and hold +6.5 ps (base) and setup +276.7 ps and hold
++6.0 ps (ECO) at TT, the sign-off slacks (run release-1.2-2).
 Each corner's model is written in a session of its own with only that
 corner loaded, from the function mode's clock and case analysis without
 the sign-off SDC's driving cells.
@@ -142,7 +124,7 @@ TT      212.0 ps             316.5 ps             23.8 ps             eco-2
 FF      173.9 ps             262.3 ps             17.7 ps             eco-2
 ======  ===================  ===================  ==================  ============
 
-Rows marked 1.2 are the release's (run release-1.2). Rows marked 1.1.1
+Rows marked 1.2 are the release's (run release-1.2-2). Rows marked 1.1.1
 are release 1.1.1's (run release-1.1.1); its base rows equal release
 1.1's (run release-1.1). Rows marked ECO are the I/O ECO revision's: 1.2
 ECO is the release's, 1.1.1 ECO release 1.1.1's and 1.1 ECO release
@@ -232,7 +214,7 @@ Clocks
 count from the mean arrival at the registers, so the SoC must clock the
 block's neighbours at that time. This is the insertion delay that its own
 tree has to match: at SS, 345.6 ps after the edge at the pin in release
-1.2's base revision and 345.8 ps in its ECO revision (run release-1.2),
+1.2's base revision and 345.8 ps in its ECO revision (run release-1.2-2),
 against 338.8 and 339.2 ps in release 1.1.1 (run release-1.1.1),
 337.7 ps in release 1.1's ECO revision (run
 release-1.1), 396.1 ps in release 1.0's base (run route-5) and 390.6 ps
@@ -283,7 +265,7 @@ latest ``clk`` register 1.4 ps later at SS, the skew 1.5 ps larger and
 every other figure within 0.4 ps, which ``make check-eco`` passes.
 Release 1.2's ECO, built the same way, has the latest ``clk`` register
 1.0 ps later at SS and the skew 1.0 ps larger than its base, and every
-other figure within 0.2 ps (run release-1.2). For timing at the top, the
+other figure within 0.2 ps (run release-1.2-2). For timing at the top, the
 ECO revision should still use its own rows.
 
 AXI4-Lite clock

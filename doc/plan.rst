@@ -569,7 +569,7 @@ marker that the check still finds are routed again, with every other wire
 held, for up to ten sessions. On release 1.1's base that took five
 sessions and kept the ECO's clock within 2 ps of the base's (run
 eco-held-1), and on release 1.2's base seven, with 16, 11, 7, 1 and 0
-markers in the last five (run release-1.2).
+markers in the last five (run release-1.2-2).
 ``ECO_ROUTE_ROUND=full`` gives release 1.1's round.
 
 Three faults of the sessions before routing came to light on the way (run

@@ -126,7 +126,9 @@ run.
      - medium
      - The lane drops the rest of its substream's payload words before it
        starts the next substream, and reports code 10.
-     - bench run ``test=errors`` (code 10)
+     - bench run ``test=errors`` (code 10); the second bench
+       ``ansd_leftover_tb`` (leftover payload on every lane and table half,
+       then a block that must raise no error, with no reset between them)
    * - R14
      - A main reset alone holds the ``s_axil_aclken`` capture register at 0,
        so the gate stays enabled and ``axil_clk`` runs at 850 MHz during the

@@ -62,3 +62,13 @@ names = ["s_axil_wdata[31]", "s_axil_wdata[30]", "s_axil_wdata[29]", "s_axil_wda
          "s_axil_wdata[3]", "s_axil_wdata[2]", "s_axil_wstrb[3]", "s_axil_wstrb[2]",
          "s_axil_wstrb[1]"]
 reason = "the writable fields (IRQ_ENABLE, the STATUS flags and COMMAND) lie in bits 1 and 0, so only those data bits and the first byte's strobe are read"
+
+# A second bench of the same top: blocks with payload left over after each
+# substream's last byte, each followed by a block with no error and no reset
+# between them. The top-level bench and its cases must equal the copies that
+# the lock check holds, so this test is a bench of its own.
+[[extra_bench]]
+top = "ansd_leftover_tb"
+files = ["tb/ansd_leftover_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+seed=1", "+seed=2"]
